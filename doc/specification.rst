@@ -1,0 +1,729 @@
+Specification
+=============
+
+The design
+----------
+
+The atomic result cache (ARC) sits beside the reliable transport of one 400 Gb/s NIC
+port. A non-idempotent atomic (fetch-add, swap, compare-swap) must never execute twice,
+yet its requester retransmits it whenever the response is lost. The ARC keeps the result
+of each executed atomic until the requester has acknowledged the response, so that a
+retransmission is answered from the cache (a replay) instead of being executed again.
+The NIC carries two ARCs, one for each port.
+
+The transport offers every incoming atomic to the ARC as a request. The ARC answers with
+exactly one of two things:
+
+* a verdict to the atomic unit (EXECUTE, RETRY, IN_PROGRESS or STALE), or
+* a replay of the stored result, exactly as the atomic unit inserted it.
+
+After an EXECUTE the atomic unit executes the atomic and returns its result as an insert.
+The transport reports every cumulative acknowledgment of a source, and the ARC uses it as
+that source's watermark: everything at or below the watermark can be forgotten.
+
+The block takes one request per cycle at 1.0 GHz. A minimum-size frame at 400 Gb/s
+(64 bytes plus 20 bytes of preamble and gap) arrives every 1.68 ns, so one request per
+cycle covers the port with room to spare. When traffic spreads over the banks, one insert
+and one acknowledgment are also taken in the same cycle.
+
+What you see at the ports and registers is specified in *Interface*. This document
+describes how the block does it, and derives its sizes.
+
+Units
+-----
+
+The design has two levels, built by the same stage scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Module and instances
+     - Contents
+   * - Top
+     - ``arc_top``
+     - Input registers of request, insert and acknowledgment, steering by
+       ``source[2:0]``, launch registers and credit counters for every bank, the
+       answer FIFO of every bank, the merge into the verdict and replay output
+       registers, the reset synchronizers and the core reset stretch, and the top's
+       ring node.
+   * - Bank partition, hardened
+     - ``arc_bank``, ``u_bank0`` to ``u_bank7``
+     - Input registers, request and insert FIFOs, the issue arbiter and scrub timer,
+       the nine memories behind their wrappers, the valid bits, the watermark-valid
+       bits, the in-flight table, the fence table, way selection, the answer formatter,
+       the counters and the bank's ring node.
+
+Bank ``b`` owns the 128 sources whose ``source[2:0]`` is ``b``. Inside a bank a source is
+named by ``source_hi = source[9:3]``. The set index is ``{source_hi, psn[0]}``, so each
+of the 256 sets belongs to one source and holds up to four of its atomics of one PSN
+parity.
+
+The wrappers are the only modules that name a kit cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Wrapper
+     - Kit cell
+     - Use
+   * - ``arc_result_ram``
+     - ``fakeram_256x64``
+     - result store, one per way
+   * - ``arc_tag_ram``
+     - ``fakeram7_256x34``
+     - tag store, one per way
+   * - ``arc_watermark_ram``
+     - ``fakeregfile_128x64``
+     - one watermark word per source, ``rclk`` and ``wclk`` both on ``clk``,
+       ``wmask_in`` tied to all ones
+   * - ``arc_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - clock gate, test enable from ``scan_enable``
+   * - ``arc_sync``
+     - flip-flops ``sync_stage1`` and ``sync_stage2``
+     - two-flop synchronizer
+   * - ``arc_reset_sync``
+     - flip-flops with asynchronous reset
+     - reset synchronizer, asserted at once and released on the second edge, in the
+       top only
+
+The kit has no usable simulation model of ``fakeregfile_128x64``, so the project keeps its
+own in ``rtl/models``, written from the pins of the kit's Liberty and LEF views.
+
+Way selection
+-------------
+
+Way selection is the heart of the bank. In one cycle it takes the four tags, the four
+results, the four valid bits, the watermark and watermark-valid bit of the source (with
+the acknowledgment bypasses of `Pipeline`_), the in-flight match, the fence of the
+source, and the commit of the operation one ahead of it. PSNs compare in serial-number
+arithmetic modulo 2\ :sup:`24`: ``a`` is *at or below* ``b`` when
+``(b - a) mod 2^24 < 2^23``, and ``a`` is *after* ``b`` otherwise.
+
+For way ``w`` of the set, with ``parity = psn[0]`` of the request:
+
+* ``acked[w] = valid[w] and wm_valid and ({tag[w].psn_hi, parity} at or below wm)``
+* ``hit[w] = valid[w] and not acked[w] and (tag[w].psn_hi == psn[23:1])``
+* ``stale = wm_valid and (psn at or below wm)``
+
+The verdict of a lookup (opcode 0, 1 or 2) is the first rule that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Condition
+     - Outcome
+   * - 1
+     - An in-flight entry holds the same ``source_hi`` and ``psn``.
+     - IN_PROGRESS.
+   * - 2
+     - ``hit[w]`` for some way.
+     - Replay of the source, PSN, status and result of that way.
+   * - 3
+     - ``stale``.
+     - STALE. A valid fence of the source with this PSN is cleared.
+   * - 4
+     - The fence of the source is valid, not at or below the watermark, and ``psn``
+       is after the fence PSN.
+     - RETRY (fenced). Not counted.
+   * - 5
+     - A free way and a free in-flight entry exist. A way is free when it is invalid
+       or acked, and no in-flight entry holds it.
+     - EXECUTE. The lowest free way and the lowest free entry are reserved, the
+       way's valid bit is cleared, and a fence with this PSN is cleared.
+   * - 6
+     - Otherwise.
+     - RETRY (allocation fail), counted. If the fence of the source is not valid, it
+       is set to this PSN.
+
+Whatever the verdict, every way found acked has its valid bit cleared at the commit edge.
+The opcode of a lookup is not compared: a duplicate is recognised by source and PSN
+alone. A hit counts in the hits counter and an EXECUTE in the misses counter.
+
+The fence
+keeps the atomics of one source in PSN order: once a PSN has been refused for lack of
+room, no later PSN of that source executes before it has.
+
+The CLOSE opcode (3) ends a source's connection so that the transport can restart it with
+a new PSN space. It uses the lookup pipeline and an answer credit. If any in-flight entry
+holds the source (any PSN), the verdict is RETRY and nothing changes. Otherwise the valid
+bits of both sets of the source, its watermark-valid bit and its fence are cleared, and
+the verdict is EXECUTE. A CLOSE is never counted as a hit, miss or allocation fail, and
+its PSN field is returned but not used.
+
+The scrub is a maintenance operation that runs through the same stages without an
+answer. Every ``scrub_interval`` cycles (1,024 by default, 0 turns it off) it takes the
+next set of the scrub counter (0 to 255 in turn), reads its tags, valid bits and the
+watermark of ``source_hi = set[7:1]``, and clears its acked ways.
+
+The inserts and in-flight entries
+---------------------------------
+
+The in-flight table has ``INFLIGHT_DEPTH`` entries (default 16). An entry holds
+``source_hi``, ``psn``, the reserved way and its age. An insert finds its entry by
+``source_hi`` and ``psn``, writes the tag and result into the reserved way of set
+``{source_hi, psn[0]}``, sets that way's valid bit and frees the entry. An insert that
+matches no entry is dropped and counted.
+
+Every entry has an age. A prescaler ticks every 256 cycles, and a 4-bit age counter of
+each valid entry counts the ticks from its reservation. The sixteenth tick marks the entry
+overdue and counts it once in the overdue counter, so an entry is marked between 3,841 and
+4,096 cycles after its reservation. An overdue entry is never completed by the bank:
+duplicates still get IN_PROGRESS, and its insert completes it whenever it arrives. A
+result that arrives late is real, so throwing it away would replay a wrong answer. A lost
+insert therefore holds its entry and way until a core reset. A CLOSE of that source is
+refused for the same time.
+
+Pipeline
+--------
+
+Every bank port is a flip-flop inside the bank, and every top port towards a bank is a
+flip-flop in the top, so no combinational path crosses the bank edge. Edge ``Ek`` is a
+rising edge of ``clk``. The request is accepted at E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 85
+
+   * - Edge
+     - Where
+     - Reads, writes and registers
+   * - E1
+     - top
+     - The request is accepted into the top input register (a skid buffer, so that
+       ``request_ready`` comes from a flip-flop). Inserts and acknowledgments have
+       their own input registers.
+   * - E2
+     - top
+     - The request is steered by ``source[2:0]`` into the launch register of its bank
+       if the top holds a request credit for that bank. An insert needs an insert
+       credit, an acknowledgment none.
+   * - E3
+     - bank
+     - Bank input register. Requests and inserts go to their own FIFOs, which are
+       bypassed when empty. An acknowledgment goes straight to the watermark write
+       port.
+   * - E4
+     - bank
+     - Issue of one operation: the scrub when due, else an insert, else a lookup or
+       CLOSE that holds an answer credit. Issue registers the memory addresses and
+       enables. The acknowledgment in the input register at E3 is written into the
+       watermark memory, and its watermark-valid bit is set.
+   * - E5
+     - bank
+     - The memories sample the addresses, and tag, result and watermark data follow.
+       Valid bits, fence and in-flight match of the operation are read between E4 and
+       E5 and registered at E5. An insert writes its tag and result, sets its valid
+       bit and frees its entry at E5.
+   * - E6
+     - bank
+     - Way selection and allocation are registered. This is the commit point of a
+       lookup, CLOSE or scrub: entry and way reservation, valid-bit clears, fence
+       update, CLOSE clears, counter increments.
+   * - E7
+     - bank
+     - The answer is formatted into the bank output register.
+   * - E8
+     - top
+     - The answer is captured in the answer FIFO of its bank, in the strip below its
+       column.
+   * - E9
+     - top
+     - The answer is merged into the verdict or the replay output register.
+
+The lookup latency is therefore 9 cycles from the accepting edge to the first edge that
+samples the output valid, against the specification's limit of 10. The spare cycle is
+kept for the way-selection hazard logic and is not spent on wire stages, so the far row
+of banks has no extra stage.
+
+An operation that writes a set or an entry does so at E5 (insert) or E6 (lookup, CLOSE,
+scrub). A later operation reads at E5. The two bypasses below close the gap, and no other
+bypass exists.
+
+* Op ahead. The operation in way selection sees the commit of the operation one issue
+  slot ahead, which was registered at E6 one cycle earlier: its entry reservation (the
+  same ``source_hi`` and ``psn`` gives IN_PROGRESS; the same set marks that way held),
+  its valid-bit clears, a CLOSE of the same source (valid bits of both sets,
+  watermark-valid and fence read as cleared) and its fence update. An operation two
+  slots behind reads the committed state directly.
+* Watermark. A lookup whose way selection ends at edge ``e`` sees every acknowledgment
+  that was in the bank input register at an edge before ``e``. The watermark memory
+  returns the old word for a write on the read edge, so way selection compares the
+  acknowledgment written at the read edge (held in a register) and the acknowledgment in
+  the input register during way selection against the word read.
+
+An insert's effects (E5) are seen by every operation issued after it. An operation issued
+before it still finds the entry, so a duplicate gets IN_PROGRESS and never EXECUTE.
+
+A CLOSE clears the watermark-valid bit of its source at E6 even if an acknowledgment of
+the source is written at that edge. That acknowledgment was in the input register before
+E6, so by the watermark rule it belongs before the CLOSE.
+
+The answer formatter puts the replay or verdict fields (*Interface*, section "Bank
+ports") into the output register. The top holds the answers of each bank in order in that bank's
+answer FIFO. A verdict moves into the verdict output register, and a replay into the
+replay output register, when that register is empty or being taken at that edge. Banks
+whose heads compete for one output register are served in round-robin order. A replay of
+bank ``b`` moves only while the verdict output register holds no verdict of bank ``b``
+that has not been taken, so a replay never overtakes an earlier verdict of its bank.
+
+Credits and FIFO depths
+-----------------------
+
+Flow control between the top and a bank uses credits, so that the bank pipeline never
+stalls. A credit returns as a one-cycle pulse for each freed entry. The loop of each
+credit runs from the edge that spends it to the first edge that can spend it again, and
+the depth must cover the loop to sustain one transfer per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10 10
+
+   * - Credit
+     - Loop, edge by edge
+     - Loop
+     - Depth
+   * - Request (top to bank)
+     - E2 launch spends it. E3 bank input register. E4 issue frees the FIFO slot.
+       E5 ``request_credit`` is set from the issue register. E6 top credit input
+       register. E7 top counter. E8 next launch.
+     - 6
+     - 6
+   * - Insert (top to bank)
+     - The same loop, with ``insert_credit``.
+     - 6
+     - 6
+   * - Answer (bank to top)
+     - E4 issue spends it. E5, E6 way selection. E7 bank output register. E8 answer
+       FIFO. E9 merge frees the FIFO slot and sets ``answer_credit``. E10 bank
+       credit input register. E11 bank counter. E12 next issue.
+     - 8
+     - 8
+
+The credit pulses of the bank are driven from the issue register, so that the issue
+arbiter, which already drives the memory address and enable registers across the
+macro row, has no further load. The top's merge sets ``answer_credit`` in the same
+cycle, because its credit flop sits beside the FIFO in the strip.
+
+The top holds 6 request credits and 6 insert credits for each bank at reset, and each
+bank holds 8 answer credits. An insert needs no answer credit, so it issues ahead of a
+lookup that is waiting for one, and ``insert_ready`` never depends on ``verdict_ready``
+or ``replay_ready``. Without that, a stalled verdict output would stop inserts, hold the
+in-flight entries and deadlock with an atomic unit that waits for its inserts to be
+taken.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Store
+     - Macro
+     - Count
+     - Addressed by
+   * - Results
+     - ``fakeram_256x64``
+     - 4
+     - set, one macro per way
+   * - Tags
+     - ``fakeram7_256x34``
+     - 4
+     - set, one macro per way
+   * - Watermarks
+     - ``fakeregfile_128x64``
+     - 1
+     - ``source_hi``, one read and one write port
+
+That is 9 macros in a bank and 72 in the block. The memories are synchronous: they sample
+address, enable and write at the rising edge, and read data follows that edge. The read
+data is used only in the cycle after a read, because the kit's model drives unknown data
+while the enable is low. A read of a word written on the same edge returns the old word.
+
+The bank and the set imply the source and ``psn[0]``, so the tag word holds the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Word
+     - Bits
+     - Field
+   * - Tag
+     - [22:0]
+     - ``psn[23:1]``
+   * -
+     - [28:23]
+     - status, as inserted
+   * -
+     - [33:29]
+     - zero
+   * - Watermark
+     - [23:0]
+     - acknowledged PSN
+   * -
+     - [63:24]
+     - zero
+
+The 1,024 valid bits (256 sets by 4 ways), the 128 watermark-valid bits, the fences
+(128 of a valid bit and a 24-bit PSN) and the in-flight table are flip-flops, cleared by
+the core reset, so no memory needs initialising.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 15 40
+
+   * - Clock
+     - Period
+     - Port
+     - Domain
+   * - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+     - south edge, middle
+     - all datapaths and memories
+   * - ``ring_clk``
+     - 10 ns in both modes
+     - west edge
+     - register ring, asynchronous to ``clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode. Timing is closed at
+SS, 0.63 V and 100 C, with FF for hold. The kit's memory Liberty is characterised at the
+typical corner only (clock to output 218 ps), so the constraints derate the memory arcs
+by 10% each way, and every figure that rests on those views is an estimate.
+
+Three kinds of signal cross between the domains.
+
+* Configuration (``scrub_interval``) is held in the ring domain and synchronized bit by
+  bit into ``clk`` in ``arc_sync``. It is static while traffic runs.
+* A counter is read through a toggle handshake. The ring node toggles a request, the
+  ``clk`` side copies the counter into a holding register and toggles back, and the ring
+  node takes the stable holding register.
+* The core reset of each bank is synchronized into ``ring_clk`` for the state-lost bit and
+  for counter reads during the reset.
+
+Clock gates gate the valid-bit rows, the in-flight entries, the pipeline data registers,
+the frame registers and the counters. Gating is worthwhile only where a group of
+registers is idle for many cycles and the enable costs little (*Low-Power Design for
+Embedded Processors*, section III-C), which holds for these groups. Every gate's enable
+includes its domain's reset, so a synchronous reset reaches the flip-flops behind it.
+
+Full scan uses separate chains for each clock domain, so no lockup latch is needed. A bank
+has five chains (0 to 3 on ``clk``, 4 on ``ring_clk``) with their ports on its west edge.
+The top has six: chains 0 to 4 run through the same chain of every bank in ring order
+(0, 1, 2, 3, 7, 6, 5, 4) together with the top's own flip-flops of that domain, and chain
+5 holds the rest of the top's ``clk`` flip-flops. No chain crosses a domain.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously at the top. The top synchronizes
+each in ``arc_reset_sync``, registers it and sends it to every bank, so all banks leave
+reset in the same cycle. Only the synchronizer flip-flops have an asynchronous reset,
+because the kit has no scan flip-flop with one. Everything else has a synchronous reset or
+none.
+
+The core reset is stretched. After the synchronized ``rst_n`` releases, the top holds the
+internal core reset for 32 more ``clk`` cycles before it registers it and sends it on. A
+``rst_n`` pulse of any length therefore lasts at least 32 ns inside, longer than three
+``ring_clk`` periods, so every bank's ring-domain synchronizer sees it and sets the
+state-lost bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect when asserted alone
+   * - Core (``rst_n``)
+     - Empties the top's input registers, launch registers and answer FIFOs, and each
+       bank's FIFOs, pipeline and in-flight table. Clears every valid bit,
+       watermark-valid bit, fence and counter, and restores every credit. Sets each
+       bank's state-lost bit. The ring keeps running, and a counter read answers 0 at
+       once while the bank's core reset is asserted.
+   * - Ring (``ring_rst_n``)
+     - Returns configuration to its defaults and drops frames in the ring. Leaves the
+       state-lost bits and all traffic untouched.
+
+No port accepts a transfer while the logic behind it is in reset. While the core reset is
+asserted, ``request_ready`` and ``insert_ready`` are low, ``verdict_valid`` and
+``replay_valid`` are low and acknowledgments are ignored. While the ring reset is
+asserted, frames on ``ring_in`` are ignored and ``ring_out_valid`` is low. The exact edges
+are in *Interface*, section "Resets at the ports".
+
+A core reset forgets the atomics that were executed but not yet acknowledged, so a
+retransmission of one would execute again. The guarantee of the ARC does not survive a
+core reset, and the core reset may be asserted only together with the transport's reset
+of the port's connections (*Integration notes*, section "Resets").
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Lookup latency
+     - E1 to the first edge that samples the output valid
+     - 9 of 10 cycles
+   * - In-flight entry life
+     - From the lookup's E6 to its insert's E5: 4 cycles to the verdict transfer, the
+       64-cycle execution round trip at the block edge, 4 cycles from insert
+       acceptance to E5
+     - 72 cycles
+   * - Atomics per bank
+     - ``INFLIGHT_DEPTH`` / 72, at the default depth 16 / 72
+     - 0.22 a cycle
+   * - Minimum depth
+     - Eight banks must absorb one new atomic a cycle: 8 x D / 72 >= 1 gives 9 with no
+       margin
+     - 10 (accepted 10 to 32)
+   * - Scrub sweep
+     - 256 sets x 1,024 cycles at 1 GHz
+     - 0.26 ms
+   * - PSN half window at full rate
+     - 2\ :sup:`23` PSNs at one minimum-size frame every 1.68 ns
+     - 14 ms
+   * - Bank macro area
+     - 4 x 16.72 x 42.0 + 4 x 8.93 x 42.0 + 8.36 x 33.6 um\ :sup:`2`
+     - 4,590 um\ :sup:`2`
+   * - Bank cells
+     - About 24,000 cells
+     - about 2,900 um\ :sup:`2`
+   * - Bank core
+     - 7,490 um\ :sup:`2` at 54% utilization
+     - 118 x 118 um
+   * - Bank bus pins
+     - From the bank port table of *Interface*
+     - 286, with ``clk`` and ``rst_n`` 288
+   * - Boundary bits
+     - 8 banks x 286
+     - 2,288
+
+A scrub sweep of 0.26 ms is 54 times faster than the 14 ms in which a source at full rate
+moves half the PSN space, so an acknowledged entry is cleared long before its PSN could
+count as unacknowledged again. Even at the largest ``scrub_interval`` (2,047) the sweep
+takes 0.54 ms. Way selection also clears every acked way it sees.
+
+The depth of the in-flight table moves the size most. The count at first synthesis
+decides ``INFLIGHT_DEPTH`` within 10 to 32.
+
+Way selection has the cycle from E5 to E6. At SS the memory output arrives after
+218 ps x 1.1 = 240 ps, and the uncertainty and the setup of the E6 flip-flops take about
+70 ps, which leaves about 690 ps for four 23-bit tag compares, four 24-bit serial
+compares with the acknowledgment bypass, and the pick.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank core is 118 um by 118 um. The macros stand in two groups along the north and
+upper east edges, and logic fills the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Macro
+     - Size (um)
+     - Pins
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 139 signal pins on the west edge, on M4 (75 inputs)
+   * - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - 79 signal pins on the west edge, on M4 (45 inputs)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 210 signal pins on the west edge, on M4 (146 inputs)
+
+All nine macros in one row would be 110.96 um wide, which leaves 7 um of the 118 um edge
+for five pin channels. The tag and result macros of one way are therefore placed as a
+mirrored pair, the result macro in MY and the tag macro in R0, so that their pin edges
+face one common channel. Along the north edge, from west to east, stand the watermark
+macro (MY) with its channel, and the pairs of ways 0, 1 and 2: 85.3 um of macro and four
+channels. Way 3's pair stands on the upper east edge directly below way 2's pair, with
+its channel in line.
+
+A channel is sized by the vertical wiring of the macro pins that face it, because over
+the macros M5 carries the bank's vertical power straps. The vertical layers in a channel
+are M3 (pitch 0.036 um) and M5 (0.048 um), 48.6 tracks per um, of which three in five
+are left for signals after straps, via stagger and the cells' own pins. That is 29
+nets per um. Every data input also needs about five hold buffers at FF, because the
+memories' hold time is 50 ps. The buffers stand in rows under the wiring, at about
+0.07 um\ :sup:`2` each and 60% density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 17 17 16 15
+
+   * - Channel
+     - Nets
+     - Wiring width
+     - Hold buffers
+     - Buffer width
+     - Chosen
+   * - Way pair (0 to 3)
+     - 218
+     - 7.5 um
+     - 590
+     - 1.7 um
+     - 8 um
+   * - Watermark
+     - 146
+     - 5.0 um
+     - 400
+     - 1.5 um
+     - 6 um
+
+The watermark macro's 64 mask pins are tied to one by tie cells at the pins and need no
+track, and clock pins get no hold buffer. The north row is then 85.3 um of macro, three
+8 um channels and one 6 um channel, 115.3 um in all, which leaves 1.35 um at each end of
+the edge. Way 2's nets leave the mouth of their channel westward on M6 over way 3's
+macros, which block only M1 to M4.
+
+The input FIFOs and the issue logic sit in the middle of the south edge, and way
+selection below the macro row. All 286 bus pins and ``clk`` and ``rst_n`` are on the
+south edge, on M5, in the order of the top's pins: acknowledgment, request, answer,
+insert, with ``clk`` and ``rst_n`` between the request and answer groups. The ring pins
+are on the west (``ring_in``) and east (``ring_out``) edges, with ``ring_clk`` and
+``ring_rst_n`` on the west edge, and the scan pins are on the west edge. The bank routes
+to M6.
+
+Top
+~~~
+
+The banks stand in two rows of four, all in orientation R0 so that every bank's port pins
+face south: banks 0 to 3 form the south row and banks 4 to 7 the north row, west to east.
+The channels between banks are 12 um wide at most. The core is about 530 um by 330 um,
+about 1:1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - First estimate
+   * - Width
+     - 4 banks x 118 um + 3 channels x 12 um = 508 um, with margins about 530 um
+   * - Height
+     - 60 um strip + 2 banks x 118 um + 12 um channel = 308 um, with margins about
+       330 um
+   * - Bank column pitch
+     - 130 um
+   * - South strip
+     - about 60 um tall, for the top's 15,000 cells, of which about 2,300 are
+       boundary hold buffers, and the bus fan-in
+
+The top places the launch, capture and credit logic of each column in the strip under
+that column, and the merge and output registers under the pins that they drive. The
+north row's buses run south on M7 straight over the bank below them, which routes only to
+M6. They take 288 of the 1,843 M7 tracks over a bank (118 um at a pitch of 0.064 um) and
+drop to the north bank's M5 pins in the channel between the rows. The top routes signals
+to M7. All five wide interfaces leave the south edge in the transport engine's pin order
+(*Integration notes*, section "Pin order"). The ring and scan ports sit on the west edge,
+and the ring runs from the top's node through banks 0, 1, 2, 3, 7, 6, 5 and 4 and back
+west through the channels.
+
+Clock tree
+~~~~~~~~~~
+
+Every boundary bit is a single-cycle path between a strip register and a bank register,
+and all 2,288 must also meet hold at FF with 10 ps of uncertainty and 5% derates. Skew at
+a boundary costs hold margin directly, and a safety margin is needed for the variation of
+the clock paths that the two ends do not share (*Design techniques for variability
+mitigation*, sections 3 and 3.1). The core clock trunk therefore runs along the strip with
+one branch point for each column, which feeds that column's strip registers and the clock
+pins of both its banks. The top balances each bank's clock pin with the bank's insertion
+delay from its timing views.
+
+The boundary-skew budget is 15 ps at both corners. At FF a boundary flip-flop has a
+clock-to-output of about 26 ps and a hold time of up to 10 ps, and one ``HB1xp67`` hold
+buffer adds about 10 ps. After the 10 ps uncertainty and a 5% early derate, a boundary
+bit with one hold buffer meets hold with up to about 15 ps of skew, and the top's estimate
+allows one hold buffer for each boundary bit. The flat timing script measures the skew
+between the port registers on both sides of every boundary.
+
+Power grid
+~~~~~~~~~~
+
+A bank's power grid runs up to M6. The top's grid is on M8 and M9 and reaches each bank's
+M6 power pins through via stacks placed between the north row's bus tracks. Each bank
+needs several hundred V6 and V7 cuts a rail.
+
+For the analysis each ``fakeram_256x64`` takes 4 mW, each ``fakeram7_256x34`` 2.5 mW and
+each watermark macro 3 mW, all estimates. A bank's macros alone draw 29 mW, about
+2.1 W/mm\ :sup:`2`, and with its cells about 2.4 W/mm\ :sup:`2`. The static IR drop stays
+within 2.5% per rail, split between the levels because their drops add: 0.5% inside a
+bank and 2.0% in the top grid, whose share includes the M8 to M6 via stacks. At that
+density the top closes only with bumps no more than 45 um apart on each rail and feed
+points on the straps under each bump pad. That bump plan is an assumption of the package
+(*Integration notes*, section "Package").
+
+Protocol models
+---------------
+
+The replay rules are model-checked in two Murphi models in ``murphi/``, which
+``make model`` runs outside CI, each at two sources, two PSNs and an in-flight depth of
+two:
+
+* a message model of the request, verdict, insert, replay and acknowledgment messages,
+  in which a message that a state does not expect is an error, and
+* a pipeline model of the bank, cycle by cycle, with all its tables and only the stalls
+  and bypasses stated in `Pipeline`_.
+
+Their findings, and what their writers had to decide, are listed in this section.
+
+Verification
+------------
+
+The self-checking testbench and its reference model are written from *Interface*. Its
+runs are named below, and *Design review* gives the case that each covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - Sustained traffic spread over the banks with a 64-cycle atomic unit: request
+       rate, RETRY rate and the activity for power
+   * - ``test=latency``
+     - 9 cycles from acceptance to output valid, with the scrub off
+   * - ``test=hazards``
+     - Back-to-back duplicates, two misses to one set, an insert racing its duplicate,
+       an acknowledgment between watermark read and way selection
+   * - ``test=wrap_scrub``
+     - An acknowledged full set left alone while the watermark moves past
+       2\ :sup:`23`
+   * - ``test=stall``
+     - ``verdict_ready`` and ``replay_ready`` held low under full traffic
+   * - ``test=ack_rule``
+     - Acknowledgments that advance by one, by a large step and across the wrap
+   * - ``test=withheld_insert``
+     - One insert withheld past the overdue age, then delivered
+   * - ``test=retry_full``
+     - PSN order of one source through allocation-fail RETRYs
+   * - ``test=core_reset``
+     - Core reset alone in mid-traffic, a short ``rst_n`` pulse, ring reads during it,
+       an access in the first cycle after it
+   * - ``test=ring_reset``
+     - Ring reset alone in mid-traffic, and a frame in the first cycle after it
+   * - ``test=close``
+     - CLOSE with and without open entries, and a restart at a new PSN
+   * - ``test=order``
+     - Replays and verdicts of one bank with the outputs stalled
