@@ -1,0 +1,124 @@
+# ARC top, scan shift mode
+
+# Clocks, both shifted at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Propagate clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Design limits
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# Hold scan_enable high, so that every scan flop takes scan_in and every clock
+# gate is open for the whole shift
+set_case_analysis 1 [get_ports scan_enable]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_load 10 [all_outputs]
+
+# Port groups
+set request_inputs [get_ports {request_valid request_data[*] ack_valid ack_data[*]}]
+set request_outputs [get_ports {request_ready}]
+set insert_inputs [get_ports {insert_valid insert_data[*]}]
+set insert_outputs [get_ports {insert_ready}]
+set answer_inputs [get_ports {verdict_ready replay_ready}]
+set answer_outputs [get_ports {verdict_valid verdict_data[*] replay_valid replay_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5]}]
+set ring_scan_inputs [get_ports {scan_in[4]}]
+set ring_scan_outputs [get_ports {scan_out[4]}]
+
+# Budgets from the mean clock arrival at the top's registers
+# The functional ports keep their functional budgets, which the slower clock
+# meets with room.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Request and acknowledgment interfaces
+set_input_delay {*}$core_edge -max 350 $request_inputs
+set_input_delay {*}$core_edge -min 0 $request_inputs
+set_output_delay {*}$core_edge -max 350 $request_outputs
+set_output_delay {*}$core_edge -min 0 $request_outputs
+
+# Insert interface, whose atomic unit sits farther away
+set_input_delay {*}$core_edge -max 500 $insert_inputs
+set_input_delay {*}$core_edge -min 0 $insert_inputs
+set_output_delay {*}$core_edge -max 500 $insert_outputs
+set_output_delay {*}$core_edge -min 0 $insert_outputs
+
+# Verdict and replay interfaces
+set_input_delay {*}$core_edge -max 400 $answer_inputs
+set_input_delay {*}$core_edge -min 0 $answer_inputs
+set_output_delay {*}$core_edge -max 400 $answer_outputs
+set_output_delay {*}$core_edge -min 0 $answer_outputs
+
+# Register ring
+set_input_delay {*}$ring_edge -max 4000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 4000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# Scan ports, 4,000 ps each way from the tester. Chains 0 to 3 and 5 shift on
+# clk, chain 4 on ring_clk.
+set_input_delay {*}$core_edge -max 4000 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$ring_edge -max 4000 $ring_scan_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_edge -max 4000 $ring_scan_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_scan_outputs
+
+# Resets
+# Give each reset an input delay of 0 on its own clock, so that no input is left
+# without one. The set_max_delay that follows replaces the check that this
+# would start.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
+# Bound rst_n to one functional clk period. It only asserts the core reset
+# synchronizer (arc_reset_sync) asynchronously, and the two stages retime its
+# release.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+
+# Drop hold and removal on rst_n, whose release is retimed by arc_reset_sync
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound ring_rst_n to one functional clk period. It only asserts the ring
+# reset synchronizer (arc_reset_sync), whose two stages retime the release.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports ring_rst_n]
+
+# Drop hold and removal on ring_rst_n, whose release is retimed by arc_reset_sync
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings
+# Bound clk to ring_clk paths to one shift period. No chain crosses domains, and
+# the functional crossings keep their arc_sync stages and held words in shift.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Drop hold from clk to ring_clk, since the tester's two clocks have no phase
+# relation and no chain crosses between them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Bound ring_clk to clk paths to one shift period, for the same reason as the
+# other direction: arc_sync stages only, and no chain crosses.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Drop hold from ring_clk to clk, since every such path ends at an arc_sync
+# first stage and the clocks have no phase relation.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
