@@ -5,9 +5,10 @@ The plan was reviewed before any design work, against the requirements and the p
 alone, by working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each fault below was shown with its failing case. A second review of the
-fixed plan found five more cases, listed as SR-1 to SR-5. Severity is serious where the
-case breaks the function or the sign-off, and minor where it costs throughput, margin or
-a clear statement.
+fixed plan found five more cases, listed as SR-1 to SR-5. Later work found three more:
+the protocol models two (M-1 and M-2) and the writing of the RTL one (R-1). Severity is
+serious where the case breaks the function or the sign-off, and minor where it costs
+throughput, margin or a clear statement.
 
 Runs named ``test=...`` are runs of the testbench. The other runs are named by what they
 are and are recorded in ``runs/``.
@@ -54,8 +55,9 @@ First review
        and a sticky state-lost bit reports it.
      - ``test=core_reset``
    * - DR-5
-     - One insert is lost downstream. Its entry and way stay held, and after 16 losses
-       the bank refuses every atomic until a core reset.
+     - One insert is lost downstream. Its entry and way stay held, and after as many
+       losses as the in-flight table has entries the bank refuses every atomic until a
+       core reset.
      - serious
      - Revised after SR-1. Exactly one insert for every EXECUTE is a port rule. An
        entry that has waited 3,841 to 4,096 cycles is counted once as overdue and
@@ -171,3 +173,46 @@ Second review
      - minor
      - The top stretches the core reset to at least 32 ``clk`` cycles.
      - ``test=core_reset``
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - Source A holds both in-flight entries. PSN n+1 of source B is refused and sets
+       the fence, then PSN n of B is refused and leaves it. An entry frees, and the
+       retransmitted n+1, equal to the fence PSN, executes ahead of n.
+     - serious
+     - A refused lookup also sets the fence when its PSN is before the fence PSN, so
+       the fence holds the earliest refused PSN.
+     - ``test=retry_full`` and the message model
+   * - M-2
+     - PSN 1 executes and is acknowledged, and the watermark moves on before its insert
+       lands. The insert stores an acked entry, the watermark reaches half the PSN space
+       past PSN 1 before a scrub reads the set, and the entry counts as unacknowledged
+       again.
+     - serious
+     - The late entry is stored valid and acked and is cleared by the next lookup or
+       scrub of its set. An insert must arrive while the watermark is less than
+       2\ :sup:`22` past its PSN, and the watermark moves less than 2\ :sup:`22`
+       within one scrub sweep.
+     - ``test=wrap_scrub`` and the pipeline model
+   * - R-1
+     - An acknowledgment of the old connection reaches the bank while a CLOSE of its
+       source is in the pipeline. Whether the CLOSE erases it depends on the cycle, and
+       if it survives, its old PSN becomes the watermark of the new connection, whose
+       first atomics then get STALE.
+     - serious
+     - No acknowledgment of the source from the CLOSE's transfer until its verdict,
+       and none of the old connection after an EXECUTE. An acknowledgment that reaches
+       the bank before the CLOSE's way selection is erased by it. A CLOSE that gets
+       RETRY changes nothing.
+     - ``test=close`` and the testbench's assertion of the rule

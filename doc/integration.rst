@@ -57,6 +57,11 @@ least significant bit first, west to east.
 That is 347 bus pins and two clock and reset pins, all on M5. The west half of the edge
 holds 135 bus pins and the east half 212. The exact positions are in the block's LEF.
 
+Inside the block every bank keeps the same west-to-east order on its own south edge:
+acknowledgment, request, answer (which feeds the verdict and replay groups), insert. The
+buses of each bank therefore run to the top's pins without crossing one another.
+*Specification*, section "Floorplan" lists the bank's pins.
+
 The west edge holds, from south to north, ``ring_clk``, ``ring_rst_n``,
 ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[39]``, ``ring_out_valid``,
 ``ring_out_data[0]`` to ``ring_out_data[39]``, ``scan_enable``, ``scan_in[0]`` to

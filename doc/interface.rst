@@ -320,13 +320,27 @@ and its reference model releases contexts by DR-13.
        PSN. The bank cannot check the rule, and a watermark that moved back would let a
        delayed duplicate execute twice.
    * - Half window
-     - A source keeps fewer than 2\ :sup:`23` PSNs unacknowledged, so that serial
-       comparison over half the PSN space is exact.
+     - A source keeps fewer than 2\ :sup:`23` PSNs unacknowledged, and a
+       retransmission is never offered once the watermark of its source has moved
+       2\ :sup:`23` or more past its PSN, so that serial comparison over half the PSN
+       space is exact.
+   * - PSN order
+     - The transport offers the new atomics of a source in PSN order. A
+       retransmission may come at any time. The fence relies on this rule.
    * - Sweep
-     - The watermark of a source never moves 2\ :sup:`23` or more past a stored PSN of
-       the source within one scrub sweep, 256 x ``scrub_interval`` cycles (0.26 ms by
-       default), and the scrub is not turned off while this could happen. A source at
-       full rate needs 14 ms to move that far.
+     - The watermark of a source moves less than 2\ :sup:`22` within any
+       256 x ``scrub_interval`` cycles (one scrub sweep), and the scrub is not turned
+       off while the source has stored results.
+   * - M-2
+     - An insert is transferred while the watermark of its source is not valid or is less
+       than 2\ :sup:`22` past the insert's PSN: ``(wm - psn) mod 2^24`` is below
+       2\ :sup:`22` or at least 2\ :sup:`23`. Together with the sweep rule, this
+       keeps every acked result acked until the block has removed it.
+   * - R-1
+     - The transport sends no acknowledgment of source ``s`` from the transfer of a
+       CLOSE of ``s`` until the transfer of its verdict. After an EXECUTE for the
+       CLOSE, no acknowledgment of the old connection follows. After a RETRY the old
+       connection goes on.
    * - DR-5
      - The atomic unit returns exactly one insert for every EXECUTE of an atomic opcode,
        error syndromes included, with the source and PSN of the request. A CLOSE
@@ -354,7 +368,7 @@ core reset. Bank ``b`` holds the sources with ``source[2:0] = b``, and a set is 
 with one PSN parity (``psn[0]``).
 
 * Stored results: up to four for each set, each a PSN, status and result.
-* In-flight entries: up to ``INFLIGHT_DEPTH`` (16) for the bank, each a source and PSN.
+* In-flight entries: up to ``INFLIGHT_DEPTH`` (32) for the bank, each a source and PSN.
 * A watermark and a watermark-valid flag for each source.
 * A fence for each source: a valid flag and a PSN.
 
@@ -364,8 +378,9 @@ when the watermark of its source is valid and the result's PSN is at or below it
 fence is *active* when it is valid and not at or below a valid watermark of its source.
 
 The block removes an acked result at the latest at the next lookup or scrub of its set.
-An acked result is never a hit and never occupies a way, so under the sweep rule your
-model can remove it as soon as the acknowledgment is taken.
+An acked result is never a hit and never occupies a way, so under the sweep and M-2
+rules your model can remove it as soon as the acknowledgment is taken, and need not store
+an insert whose PSN is already acked.
 
 A lookup (opcode 0 to 2) of source ``s`` and PSN ``p`` takes the first outcome that
 applies:
@@ -380,10 +395,12 @@ applies:
    a free in-flight entry: EXECUTE, and ``(s, p)`` becomes in flight. A
    fence of ``s`` at ``p`` is cleared.
 #. Otherwise: RETRY, counted as an allocation fail. If the fence of ``s`` is not active,
-   it is set to ``p``.
+   or ``p`` is before the fence PSN, the fence is set to ``p``. The fence therefore holds
+   the earliest PSN of ``s`` refused by this rule.
 
 An insert of ``(s, p)`` removes the in-flight entry of ``(s, p)`` and stores its status
-and result in the set. An insert that matches no in-flight entry is dropped and counted.
+and result in the set, even when ``p`` is already acked. An insert that matches no
+in-flight entry is dropped and counted.
 An acknowledgment of ``(s, p)`` sets the watermark of ``s`` to ``p`` and makes it valid.
 
 The counters of `Registers`_ count hits (replays), misses (EXECUTE to a lookup),
@@ -401,6 +418,12 @@ with a verdict that returns its PSN and context.
 
 A CLOSE is never counted. After an EXECUTE for a CLOSE, the next acknowledgment of ``s``
 may carry any PSN, and the first lookups of the new connection miss.
+
+Under rule R-1 every acknowledgment of ``s`` taken before the CLOSE's transfer belongs to
+the old connection, and a CLOSE that gets EXECUTE erases it. The block orders an
+acknowledgment before the CLOSE when it reaches the bank before the CLOSE's way
+selection, which for an uncontended CLOSE means taken up to ``r + 2``
+(`Timing of outcomes`_).
 
 Entry age
 ---------
@@ -504,8 +527,9 @@ Where requests meet
        keeps its entry in flight, so the CLOSE gets RETRY and the insert is stored as
        usual afterwards. Which of the two is free under contention.
    * - Acknowledgment with CLOSE
-     - An acknowledgment that the CLOSE sees is erased by it. An acknowledgment not
-       seen is applied after it and starts the new watermark.
+     - Ruled out by R-1 between the CLOSE's transfer and its verdict. Outside that
+       window the order is fixed: an earlier acknowledgment is erased by a CLOSE that
+       gets EXECUTE, and a later one starts the new watermark.
    * - Insert with insert
      - Independent unless both carry one source and PSN. Then the first completes the
        entry and the second is dropped and counted.
@@ -625,7 +649,7 @@ Registers
      - control
      - RW
      - [10:0] ``scrub_interval`` in ``clk`` cycles, 1,024 after the ring reset, 0 turns
-       the scrub off; [31:11] read 0
+       the scrub off, 1 to 15 for test only; [31:11] read 0
    * - 1
      - status
      - RW1C, RO
@@ -688,6 +712,12 @@ Registers
      - none
      - RO
      - read 0
+
+From 16 to 2,047 the scrub takes exactly one issue slot of its bank in every
+``scrub_interval`` cycles. Values from 1 to 15 are for test only, because a scrub every
+few cycles takes most of the issue slots. For them the hardware scrubs at least once
+every 16 cycles and the exact rate is not specified, so a test that uses them must not
+depend on it.
 
 Counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset. A
 write to a read-only register has no effect. After the block has been idle for 16

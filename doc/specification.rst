@@ -138,37 +138,71 @@ The verdict of a lookup (opcode 0, 1 or 2) is the first rule that applies.
        way's valid bit is cleared, and a fence with this PSN is cleared.
    * - 6
      - Otherwise.
-     - RETRY (allocation fail), counted. If the fence of the source is not valid, it
-       is set to this PSN.
+     - RETRY (allocation fail), counted. The fence of the source is set to this PSN
+       if it is not active (valid and not at or below the watermark) or if this PSN
+       is before the fence PSN.
 
 Whatever the verdict, every way found acked has its valid bit cleared at the commit edge.
 The opcode of a lookup is not compared: a duplicate is recognised by source and PSN
 alone. A hit counts in the hits counter and an EXECUTE in the misses counter.
 
-The fence
-keeps the atomics of one source in PSN order: once a PSN has been refused for lack of
-room, no later PSN of that source executes before it has.
+The fence orders the atomics of a source around a RETRY for lack of room. It holds the
+earliest PSN of the source that rule 6 has refused since the fence was last cleared, and
+while it is active no later PSN of the source executes. Once room frees, that PSN
+therefore executes ahead of them, and its EXECUTE clears the fence. A refused lookup moves the fence back when its
+PSN is before the fence PSN, because otherwise the message model finds this order broken
+(``test=retry_full``):
+
+#. Source A holds both in-flight entries.
+#. PSN n+1 of source B is refused and sets the fence to n+1.
+#. PSN n of source B is refused.
+#. An entry frees. Without the move back, the retransmitted n+1 equals the fence PSN,
+   executes and clears the fence, ahead of n.
+
+The fence can hold back only the PSNs after one that the bank has already refused. It
+relies on the transport offering the new atomics of a source in PSN order (*Interface*,
+section "Rules of the neighbours"). When a PSN is refused, every earlier PSN of the source
+has then been offered at least once, and has either executed or been refused itself. An
+atomic offered for the first time after a later PSN had executed could not be put back in
+order.
 
 The CLOSE opcode (3) ends a source's connection so that the transport can restart it with
 a new PSN space. It uses the lookup pipeline and an answer credit. If any in-flight entry
-holds the source (any PSN), the verdict is RETRY and nothing changes. Otherwise the valid
-bits of both sets of the source, its watermark-valid bit and its fence are cleared, and
-the verdict is EXECUTE. A CLOSE is never counted as a hit, miss or allocation fail, and
-its PSN field is returned but not used.
+holds the source (any PSN), the verdict is RETRY and nothing changes, and not even the
+acked ways of the source's sets are cleared. Otherwise the valid bits of both sets of the
+source, its watermark-valid bit and its fence are cleared, and the verdict is EXECUTE. A
+CLOSE is never counted as a hit, miss or allocation fail, and its PSN field is returned
+but not used. The transport sends no acknowledgment of the source between the CLOSE and
+its verdict (see `Pipeline`_ for how the bank orders one that arrives anyway).
 
 The scrub is a maintenance operation that runs through the same stages without an
-answer. Every ``scrub_interval`` cycles (1,024 by default, 0 turns it off) it takes the
-next set of the scrub counter (0 to 255 in turn), reads its tags, valid bits and the
-watermark of ``source_hi = set[7:1]``, and clears its acked ways.
+answer. Every ``scrub_interval`` cycles it takes the next set of the scrub counter (0 to
+255 in turn), reads its tags, valid bits and the watermark of ``source_hi = set[7:1]``,
+and clears its acked ways. The scrub issues ahead of everything else, so it takes one
+issue slot in every ``scrub_interval`` cycles. The register and its limits are in
+*Interface*, section "Registers".
 
 The inserts and in-flight entries
 ---------------------------------
 
-The in-flight table has ``INFLIGHT_DEPTH`` entries (default 16). An entry holds
-``source_hi``, ``psn``, the reserved way and its age. An insert finds its entry by
-``source_hi`` and ``psn``, writes the tag and result into the reserved way of set
-``{source_hi, psn[0]}``, sets that way's valid bit and frees the entry. An insert that
-matches no entry is dropped and counted.
+The in-flight table has ``INFLIGHT_DEPTH`` entries, 32 in every bank (see `Sizes and
+margins`_). An entry holds ``source_hi``, ``psn``, the reserved way and its age. An insert
+finds its entry by ``source_hi`` and ``psn``, writes the tag and result into the reserved
+way of set ``{source_hi, psn[0]}``, sets that way's valid bit and frees the entry. An
+insert that matches no entry is dropped and counted.
+
+The requester may acknowledge a response before its insert reaches the bank, so an insert
+is stored in the same way when its PSN is already acknowledged. The entry is then valid
+and acked: it is never a hit, its way counts as free, and the next lookup of its set or
+the scrub clears it. It must be cleared before the watermark moves half the PSN space past
+it, or it would count as unacknowledged again. Two rules of the neighbours ensure this
+(*Interface*, section "Rules of the neighbours"): an insert arrives while the watermark
+of its source is less than 2\ :sup:`22` past its PSN, and the watermark moves less than
+2\ :sup:`22` within one scrub sweep. An entry that becomes acked, by a late insert or by
+an acknowledgment, is therefore less than 2\ :sup:`22` below the watermark at that
+moment and less than 2\ :sup:`23` below it when the scrub next reads its set, which still
+finds it acked. The pipeline model found the case without the first rule
+(``test=wrap_scrub`` covers a late insert followed by the sweep).
 
 Every entry has an age. A prescaler ticks every 256 cycles, and a 4-bit age counter of
 each valid entry counts the ticks from its reservation. The sixteenth tick marks the entry
@@ -260,9 +294,13 @@ bypass exists.
 An insert's effects (E5) are seen by every operation issued after it. An operation issued
 before it still finds the entry, so a duplicate gets IN_PROGRESS and never EXECUTE.
 
-A CLOSE clears the watermark-valid bit of its source at E6 even if an acknowledgment of
-the source is written at that edge. That acknowledgment was in the input register before
-E6, so by the watermark rule it belongs before the CLOSE.
+A CLOSE is ordered against acknowledgments by the same watermark rule. An acknowledgment
+of its source that was in the bank input register at an edge before the CLOSE's E6
+belongs before the CLOSE, and a CLOSE that gets EXECUTE erases it, even when the
+acknowledgment is written to the watermark memory at E6 itself. One that reaches the
+input register at E6 or later is applied after the CLOSE and starts the new watermark.
+The transport sends no acknowledgment in that window, so the outcome at the ports does
+not depend on it.
 
 The answer formatter puts the replay or verdict fields (*Interface*, section "Bank
 ports") into the output register. The top holds the answers of each bank in order in that bank's
@@ -276,39 +314,45 @@ Credits and FIFO depths
 -----------------------
 
 Flow control between the top and a bank uses credits, so that the bank pipeline never
-stalls. A credit returns as a one-cycle pulse for each freed entry. The loop of each
-credit runs from the edge that spends it to the first edge that can spend it again, and
-the depth must cover the loop to sustain one transfer per cycle.
+stalls. Every credit returns as a one-cycle pulse from a flip-flop. The loop of a credit
+runs from the edge that spends it to the first edge that can spend it again. As many
+credits as the loop has cycles sustain one transfer per cycle, and each entry beyond that
+is spare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 10 10
+   :widths: 18 58 8 8 8
 
    * - Credit
      - Loop, edge by edge
      - Loop
      - Depth
+     - Spare
    * - Request (top to bank)
-     - E2 launch spends it. E3 bank input register. E4 issue frees the FIFO slot.
-       E5 ``request_credit`` is set from the issue register. E6 top credit input
-       register. E7 top counter. E8 next launch.
+     - E2 the launch register takes the request and the top's counter counts down.
+       E3 bank input register, from which an empty FIFO passes the request straight
+       on. E4 issue frees the FIFO entry, and ``request_credit`` is set at the same
+       edge. E5 top credit input register. E6 the top's counter counts up. E7 next
+       launch.
+     - 5
      - 6
-     - 6
+     - 1
    * - Insert (top to bank)
      - The same loop, with ``insert_credit``.
+     - 5
      - 6
-     - 6
+     - 1
    * - Answer (bank to top)
-     - E4 issue spends it. E5, E6 way selection. E7 bank output register. E8 answer
-       FIFO. E9 merge frees the FIFO slot and sets ``answer_credit``. E10 bank
-       credit input register. E11 bank counter. E12 next issue.
+     - E4 issue spends it. E5 memory read. E6 way selection. E7 bank output
+       register. E8 answer FIFO. E9 the merge takes the answer from the FIFO, and
+       ``answer_credit`` is set at the same edge. E10 bank credit input register.
+       The issue decision of the cycle that follows already counts the returned
+       credit, so E11 is the next issue.
+     - 7
      - 8
-     - 8
+     - 1
 
-The credit pulses of the bank are driven from the issue register, so that the issue
-arbiter, which already drives the memory address and enable registers across the
-macro row, has no further load. The top's merge sets ``answer_credit`` in the same
-cycle, because its credit flop sits beside the FIFO in the strip.
+The spare entry keeps the full rate if a loop grows by one cycle.
 
 The top holds 6 request credits and 6 insert credits for each bank at reset, and each
 bank holds 8 answer credits. An insert needs no answer credit, so it issues ahead of a
@@ -482,19 +526,25 @@ Sizes and margins
        64-cycle execution round trip at the block edge, 4 cycles from insert
        acceptance to E5
      - 72 cycles
-   * - Atomics per bank
-     - ``INFLIGHT_DEPTH`` / 72, at the default depth 16 / 72
-     - 0.22 a cycle
    * - Minimum depth
      - Eight banks must absorb one new atomic a cycle: 8 x D / 72 >= 1 gives 9 with no
        margin
-     - 10 (accepted 10 to 32)
+     - 10
+   * - ``INFLIGHT_DEPTH``
+     - The depth within 10 to 32 that brings the bank nearest 24,000 cells (below)
+     - 32
+   * - Atomics per bank
+     - ``INFLIGHT_DEPTH`` / 72 = 32 / 72
+     - 0.44 a cycle
+   * - In-flight flip-flops
+     - 32 entries x 40 (valid, ``source_hi`` 7, ``psn`` 24, way 2, age 4, two flags)
+     - about 1,280
    * - Scrub sweep
      - 256 sets x 1,024 cycles at 1 GHz
-     - 0.26 ms
-   * - PSN half window at full rate
-     - 2\ :sup:`23` PSNs at one minimum-size frame every 1.68 ns
-     - 14 ms
+     - 262,144 cycles, 0.26 ms
+   * - Watermark move of 2\ :sup:`22` at full rate
+     - 2\ :sup:`22` PSNs at one minimum-size frame every 1.68 ns
+     - 7.0 ms
    * - Bank macro area
      - 4 x 16.72 x 42.0 + 4 x 8.93 x 42.0 + 8.36 x 33.6 um\ :sup:`2`
      - 4,590 um\ :sup:`2`
@@ -511,13 +561,18 @@ Sizes and margins
      - 8 banks x 286
      - 2,288
 
-A scrub sweep of 0.26 ms is 54 times faster than the 14 ms in which a source at full rate
-moves half the PSN space, so an acknowledged entry is cleared long before its PSN could
-count as unacknowledged again. Even at the largest ``scrub_interval`` (2,047) the sweep
-takes 0.54 ms. Way selection also clears every acked way it sees.
+A watermark move of 2\ :sup:`22` at full rate takes 27 times a sweep at the default
+interval, and 13 times the 0.52 ms sweep at the largest ``scrub_interval`` (2,047). The
+sweep rule of `The inserts and in-flight entries`_
+therefore holds with a wide margin at any interval from 16 up, and way selection also
+clears every acked way it sees.
 
-The depth of the in-flight table moves the size most. The count at first synthesis
-decides ``INFLIGHT_DEPTH`` within 10 to 32.
+The depth of the in-flight table moves the size most, and the requirement asks for the
+depth nearest 24,000 cells a bank. A trial synthesis with one cell mapping gave 22,087
+cells at a depth of 8, 23,144 at 16 and 25,496 at 32, about 145 cells an entry. The flow's
+own synthesis gave 20,848 cells at 16, which puts 32 at about 23,200, so 32 is the
+nearest depth within 10 to 32. The eight banks together then sustain 3.6 new atomics a
+cycle when the traffic is spread over their sources.
 
 Way selection has the cycle from E5 to E6. At SS the memory output arrives after
 218 ps x 1.1 = 240 ps, and the uncertainty and the setup of the E6 flip-flops take about
@@ -597,11 +652,46 @@ macros, which block only M1 to M4.
 
 The input FIFOs and the issue logic sit in the middle of the south edge, and way
 selection below the macro row. All 286 bus pins and ``clk`` and ``rst_n`` are on the
-south edge, on M5, in the order of the top's pins: acknowledgment, request, answer,
-insert, with ``clk`` and ``rst_n`` between the request and answer groups. The ring pins
-are on the west (``ring_in``) and east (``ring_out``) edges, with ``ring_clk`` and
-``ring_rst_n`` on the west edge, and the scan pins are on the west edge. The bank routes
-to M6.
+south edge, on M5. The bus pins stand in the same west-to-east order as the top's
+interfaces (acknowledgment, request, verdict, replay, insert), with the answer group in
+the place of the verdict and replay groups, which it feeds. Each credit pin belongs to the
+group of its interface, in the place that a ready takes at the top.
+
+.. list-table:: Bank south edge, west to east
+   :header-rows: 1
+   :widths: 8 18 56 18
+
+   * - Group
+     - Interface
+     - Pins in order
+     - Pins
+   * - 1
+     - acknowledgment
+     - ``ack_valid``, ``ack_data[0]`` to ``ack_data[30]``
+     - 32
+   * - 2
+     - request
+     - ``request_valid``, ``request_credit``, ``request_data[0]`` to
+       ``request_data[44]``
+     - 47
+   * -
+     - clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+   * - 3
+     - answer (verdict and replay)
+     - ``answer_valid``, ``answer_replay``, ``answer_credit``, ``answer_data[0]`` to
+       ``answer_data[100]``
+     - 104
+   * - 4
+     - insert
+     - ``insert_valid``, ``insert_credit``, ``insert_data[0]`` to
+       ``insert_data[100]``
+     - 103
+
+The ring pins are on the west (``ring_in``) and east (``ring_out``) edges, with
+``ring_clk`` and ``ring_rst_n`` on the west edge, and the scan pins are on the west edge.
+The bank routes to M6.
 
 Top
 ~~~
@@ -676,16 +766,98 @@ points on the straps under each bump pad. That bump plan is an assumption of the
 Protocol models
 ---------------
 
-The replay rules are model-checked in two Murphi models in ``murphi/``, which
-``make model`` runs outside CI, each at two sources, two PSNs and an in-flight depth of
-two:
+The replay rules are model-checked with Rumur in two Murphi models in ``murphi/``, which
+``make -C murphi`` runs outside CI, with a time limit of 5 minutes each. The models check
+ownership (an atomic executes at most once, and no two in-flight entries hold one way),
+data (a replay carries the result of the one execution of its PSN), order (a later PSN
+does not execute ahead of a refused one, and a replay releases the context that it
+answers) and deadlock (from every state the block drains with every atomic answered).
 
-* a message model of the request, verdict, insert, replay and acknowledgment messages,
-  in which a message that a state does not expect is an error, and
-* a pipeline model of the bank, cycle by cycle, with all its tables and only the stalls
-  and bypasses stated in `Pipeline`_.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 9 9
 
-Their findings, and what their writers had to decide, are listed in this section.
+   * - Model
+     - Size
+     - Left out
+     - States
+     - Time
+   * - Message
+     - Two sources, PSNs 0 and 1 on one connection each, one set of two ways for
+       each source, two in-flight entries, two open contexts, one-entry request and
+       answer FIFOs, CLOSE and restart
+     - the pipeline, PSN wrap, lost inserts, a second bank, resets, the ring
+     - 8,276,654
+     - 209 s
+   * - Pipeline
+     - One source, one set of two ways, two in-flight entries with the overdue flag,
+       the watermark memory and its valid bit, the fence, the scrub, two answer
+       credits, every edge from the input registers to the commit, a PSN space of 8
+       with a half window of 4
+     - a second source, the fence in action, the top's merge, resets, the ring
+     - 7,530,004
+     - 162 s
+
+The times were measured with 4 threads on a shared machine, so expect them to vary. Each
+search takes about a minute, and the rest goes into the deadlock check.
+
+What the models leave out limits what they prove.
+
+* The pipeline model has one source, because with two the search passed 40 million
+  states without finishing in 5 minutes. The source compare of the op-ahead bypass is
+  therefore not checked. With two ways, two entries and two unacknowledged PSNs no
+  lookup is refused, so the model never triggers the fence.
+* The fence is checked only in the message model, with two sources and two PSNs.
+  Three or more PSNs of one source are not checked. By the rules of `Way selection`_,
+  once the fence PSN has executed, the other refused PSNs of the source execute in the
+  order in which they are offered again.
+
+The writer of the models had to decide the following.
+
+* In the message model each source has one set of two ways, so both its PSNs compete
+  for one set. There is one bank, so a replay waits while the verdict register is
+  full. An acknowledgment takes effect at once, because its timing against lookups is
+  in the pipeline model.
+* In the pipeline model the scrub can fall due in any cycle, and the scrub interval is
+  a limit on the requester: the watermark moves at most one PSN past the value that the
+  last visit of the set compared against, and at most one PSN past a PSN whose insert
+  is awaited. Twice that limit is below the half window. These are the two rules of
+  `The inserts and in-flight entries`_ at the model's size.
+* A duplicate is offered at most three PSNs behind the newest, and the requester holds
+  back an acknowledgment that would move the watermark half the PSN space past a
+  request still in the bank. Otherwise a delayed duplicate is taken as a new atomic,
+  which the transport rules out (*Interface*, section "Rules of the neighbours").
+* The request and insert FIFOs hold one entry each, the top's answer FIFO drains one
+  answer a cycle, and an in-flight entry can become overdue in any cycle, which changes
+  nothing but its flag.
+
+Each model found one counterexample against the rules as first written. Both rules are
+now fixed in this specification, and each case is a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 30 18
+
+   * - Model
+     - Counterexample
+     - Fix
+     - Test
+   * - Message
+     - The trace of `Way selection`_: PSN n+1 of a source is refused and sets the
+       fence, PSN n is refused and leaves it, and n+1 executes ahead of n.
+     - A refused lookup moves the fence back to an earlier PSN.
+     - ``test=retry_full``
+   * - Pipeline
+     - PSN 1 executes, and the watermark moves to 4 before its insert lands. The
+       insert stores an acked entry, no visit of the set follows before the watermark
+       reaches 5, and PSN 1 then counts as unacknowledged again.
+     - The late-insert and sweep rules of `The inserts and in-flight entries`_.
+     - ``test=wrap_scrub``
+
+Each model has also been seen to fail on a bad input. Without the op-ahead bypass of
+the entry reservation, the pipeline model reports a duplicate that gets EXECUTE after
+607 states. With a replay allowed past a waiting verdict of its bank, the message model
+reports a replay that releases the wrong context after 6,622 states.
 
 Verification
 ------------
@@ -709,7 +881,7 @@ runs are named below, and *Design review* gives the case that each covers.
        an acknowledgment between watermark read and way selection
    * - ``test=wrap_scrub``
      - An acknowledged full set left alone while the watermark moves past
-       2\ :sup:`23`
+       2\ :sup:`23`, and a late insert of an acknowledged PSN followed by the sweep
    * - ``test=stall``
      - ``verdict_ready`` and ``replay_ready`` held low under full traffic
    * - ``test=ack_rule``
@@ -717,13 +889,15 @@ runs are named below, and *Design review* gives the case that each covers.
    * - ``test=withheld_insert``
      - One insert withheld past the overdue age, then delivered
    * - ``test=retry_full``
-     - PSN order of one source through allocation-fail RETRYs
+     - PSN order of one source through allocation-fail RETRYs, including a later PSN
+       refused before an earlier one
    * - ``test=core_reset``
      - Core reset alone in mid-traffic, a short ``rst_n`` pulse, ring reads during it,
        an access in the first cycle after it
    * - ``test=ring_reset``
      - Ring reset alone in mid-traffic, and a frame in the first cycle after it
    * - ``test=close``
-     - CLOSE with and without open entries, and a restart at a new PSN
+     - CLOSE with and without open entries, and a restart at a new PSN with
+       acknowledgments up to the CLOSE and after its verdict
    * - ``test=order``
      - Replays and verdicts of one bank with the outputs stalled
