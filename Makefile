@@ -1,0 +1,160 @@
+# Spiraea-ARC implementation flow
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+# Tool threads, the same for every run so that results repeat
+THREADS := 8
+
+BUILD := build
+TECH_DIR := $(BUILD)/tech
+BANK_VIEWS := $(BUILD)/arc_bank/views
+export THREADS TECH_DIR BANK_VIEWS
+
+# ABC hangs with a long temporary folder
+export TMPDIR := /tmp
+
+# The database that CI judges after global placement
+CI_BANK_PLACED := $(BUILD)/arc_bank/global_place.odb
+
+LEVEL ?= arc_bank
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all FORCE tech tech-check ci-flow clean-flow \
+	synth floorplan pdn global-place place views \
+	bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-views \
+	top-synth top-floorplan top-pdn top-global-place top-place
+
+all: bank-views top-place
+
+# Stages of one level
+synth: $(BUILD)/$(LEVEL)/synth.v
+floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
+pdn: $(BUILD)/$(LEVEL)/pdn.odb
+global-place: $(BUILD)/$(LEVEL)/global_place.odb
+place: $(BUILD)/$(LEVEL)/place.odb
+views: $(BUILD)/arc_bank/views/arc_bank.lef
+
+bank-synth: ; @$(MAKE) --no-print-directory synth LEVEL=arc_bank
+bank-floorplan: ; @$(MAKE) --no-print-directory floorplan LEVEL=arc_bank
+bank-pdn: ; @$(MAKE) --no-print-directory pdn LEVEL=arc_bank
+bank-global-place: ; @$(MAKE) --no-print-directory global-place LEVEL=arc_bank
+bank-place: ; @$(MAKE) --no-print-directory place LEVEL=arc_bank
+bank-views: ; @$(MAKE) --no-print-directory views LEVEL=arc_bank
+top-synth: ; @$(MAKE) --no-print-directory synth LEVEL=arc_top
+top-floorplan: ; @$(MAKE) --no-print-directory floorplan LEVEL=arc_top
+top-pdn: ; @$(MAKE) --no-print-directory pdn LEVEL=arc_top
+top-global-place: ; @$(MAKE) --no-print-directory global-place LEVEL=arc_top
+top-place: ; @$(MAKE) --no-print-directory place LEVEL=arc_top
+
+# CI: the bank from synthesis through global placement, with the stage checks
+ci-flow: tech-check
+	@$(MAKE) --no-print-directory global-place LEVEL=arc_bank
+
+# Input hashes
+# A stage reruns when the content of its inputs changes: each stamp holds a hash
+# of its inputs and is rewritten only when that hash differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@set -o pipefail; { sha256sum $(sort $(1)); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; \
+	else mv -f $@.new $@; echo "make: inputs of $@ changed"; fi
+endef
+
+# Run one stage script of a level with its log and run time
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "make: $(2) of $(1) started at $$(date -u +%H:%M:%S)"
+	@set -o pipefail; start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; status=$$?; \
+	echo "make: $(2) of $(1) took $$(( $$(date +%s) - start )) s, exit status $$status" | tee -a $(BUILD)/$(1)/logs/$(2).log; \
+	exit $$status
+endef
+
+YOSYS_VERSION = $(shell yosys -V)
+OPENROAD_VERSION = $(shell openroad -version 2>/dev/null | tail -1)
+FLOW_COMMON := flow/scripts/setup.tcl flow/tech/libraries.tcl flow/tech/dont_use.tcl \
+	flow/tech/clock_cells.tcl flow/tech/layer_rc.csv flow/tech/margins.csv
+OPENROAD_COMMON := $(FLOW_COMMON) flow/scripts/openroad.tcl
+RTL_FILES := $(wildcard rtl/*.sv)
+
+# Unpacked Liberty copies for Yosys and ABC
+$(TECH_DIR)/lib/stamp: flow/tech/libraries.tcl
+	@mkdir -p $(@D)
+	@tclsh flow/scripts/unpack_liberty.tcl $(@D)
+	@touch $@
+
+# Synthesis
+$(BUILD)/%/stamps/synth: FORCE
+	$(call hash_inputs,$(RTL_FILES) flow/scripts/synth.tcl flow/$*/config.tcl $(FLOW_COMMON),$(YOSYS_VERSION))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth $(TECH_DIR)/lib/stamp
+	$(call run_stage,$*,synth,yosys -c flow/scripts/synth.tcl)
+
+# Floorplan
+BANK_VIEW_FILES = $(if $(filter arc_top,$*),$(BANK_VIEWS)/arc_bank.lef $(BANK_VIEWS)/arc_bank_SS.lib $(BANK_VIEWS)/arc_bank_FF.lib)
+
+.SECONDEXPANSION:
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$(if $$(filter arc_top,$$*),$(BANK_VIEWS)/arc_bank.lef) FORCE
+	$(call hash_inputs,$< flow/scripts/floorplan.tcl flow/$*/floorplan.tcl flow/$*/config.tcl constraints/$*.func.sdc $(BANK_VIEW_FILES) $(OPENROAD_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan
+	$(call run_stage,$*,floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+
+# Power grid
+$(BUILD)/%/stamps/pdn: $(BUILD)/%/floorplan.odb FORCE
+	$(call hash_inputs,$< flow/scripts/pdn.tcl flow/$*/pdn.tcl $(OPENROAD_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/stamps/pdn
+	$(call run_stage,$*,pdn,$(OPENROAD) flow/scripts/pdn.tcl)
+
+# Placement, global only for CI and then in full
+PLACE_INPUTS = flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/report.tcl constraints/$*.func.sdc $(OPENROAD_COMMON)
+
+$(BUILD)/%/stamps/global_place: $(BUILD)/%/pdn.odb FORCE
+	$(call hash_inputs,$< $(PLACE_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/stamps/global_place
+	$(call run_stage,$*,global_place,PLACE_STOP=global $(OPENROAD) flow/scripts/place.tcl)
+
+$(BUILD)/%/stamps/place: $(BUILD)/%/pdn.odb FORCE
+	$(call hash_inputs,$< $(PLACE_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/%/place.odb: $(BUILD)/%/stamps/place
+	$(call run_stage,$*,place,$(OPENROAD) flow/scripts/place.tcl)
+
+# Bank views for the top, one session a corner
+$(BUILD)/arc_bank/stamps/views: $(BUILD)/arc_bank/place.odb FORCE
+	$(call hash_inputs,$< flow/scripts/views.tcl constraints/arc_bank.func.sdc $(OPENROAD_COMMON),$(OPENROAD_VERSION))
+
+$(BANK_VIEWS)/arc_bank.lef: $(BUILD)/arc_bank/stamps/views
+	@rm -f $(BANK_VIEWS)/*
+	$(call run_stage,arc_bank,views_SS,VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_FF,VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl)
+	@test -s $(BANK_VIEWS)/arc_bank_SS.lib -a -s $(BANK_VIEWS)/arc_bank_FF.lib -a -s $@
+
+$(BANK_VIEWS)/arc_bank_SS.lib $(BANK_VIEWS)/arc_bank_FF.lib: $(BANK_VIEWS)/arc_bank.lef
+
+# Technology set-up from the installed kit
+tech:
+	tclsh flow/tech/make_tech.tcl flow/tech
+
+tech-check:
+	@rm -rf $(TECH_DIR)/generated
+	@tclsh flow/tech/make_tech.tcl $(TECH_DIR)/generated
+	@for file in libraries.tcl dont_use.tcl clock_cells.tcl layer_rc.csv; do \
+	  diff -u flow/tech/$$file $(TECH_DIR)/generated/$$file || \
+	  { echo "make: flow/tech/$$file differs from the kit; run make tech"; exit 1; }; \
+	done
+	@echo "make: flow/tech matches the installed kit"
+
+clean-flow:
+	rm -rf $(BUILD)/arc_bank $(BUILD)/arc_top $(TECH_DIR)
+
+FORCE:
+
+# Fragments kept by others (CI, sign-off)
+-include mk/*.mk

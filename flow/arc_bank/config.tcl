@@ -1,0 +1,20 @@
+# Bank partition settings
+
+set level(top) arc_bank
+set level(rtl_files) [lsort [glob rtl/*.sv]]
+set level(blackboxes) {}
+set level(extra_lefs) {}
+set level(extra_libs) {}
+
+# Routing layers
+set level(min_layer) M2
+set level(max_layer) M6
+set level(min_clock_layer) M4
+
+# Core sizing
+set level(utilization) 0.54
+
+# Scan chains by clock: chains 0 to 3 on clk, chain 4 on ring_clk
+set level(scan_chains) [dict create \
+    clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}} \
+    ring_clk {{scan_in[4] scan_out[4]}}]

@@ -1,0 +1,183 @@
+# Scan insertion
+
+# Replace each DFFHQN with the SDFH of the same drive, keeping its name and
+# nets. odb refuses swapMaster between cells with different pin counts, so the
+# flop is rebuilt. Both cells have only QN, so the function is unchanged.
+proc swap_scan_flops {enable_port} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $enable_port] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set old_master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $old_master -> drive flavour]} {
+            continue
+        }
+        set new_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set name [$inst getName]
+        set nets [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $new_master $name]
+        dict for {pin net} $nets {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped to SDFH, SE on $enable_port"
+    return $swapped
+}
+
+# Find the clock port behind a flop's clock pin, through clock gates
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return {}
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+# Stitch chains by location: serpentine bands, cut into the chains of each
+# clock, so each chain covers a compact area. No chain ends on a synchronizer's
+# first stage, whose output would then reach a scan output.
+proc stitch_scan_chains {chains_by_clock band_height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band [expr {int($band_height * $dbu)}]
+    set flops [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock [clock_port_of $inst]
+        if {![dict exists $chains_by_clock $clock]} {
+            utl::error FLW 10 "scan: flop [$inst getName] is clocked by '$clock', which has no chain"
+        }
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        dict lappend flops $clock [list $row $along $inst]
+    }
+    set stitched 0
+    dict for {clock chains} $chains_by_clock {
+        set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {lindex $entry 2}]
+        set count [llength $ordered]
+        set chain_count [llength $chains]
+        for {set index 0} {$index < $chain_count} {incr index} {
+            set first [expr {$index * $count / $chain_count}]
+            set last [expr {($index + 1) * $count / $chain_count - 1}]
+            set members [lrange $ordered $first $last]
+            set members [end_off_first_stage $members]
+            lassign [lindex $chains $index] scan_in scan_out
+            connect_chain $members $scan_in $scan_out
+            puts "scan: chain $scan_in to $scan_out on $clock, [llength $members] flops"
+            incr stitched [llength $members]
+        }
+    }
+    return $stitched
+}
+
+# Move a first-stage synchronizer flop away from the end of a chain
+proc end_off_first_stage {members} {
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match *sync_stage1* [[lindex $members $index] getName]]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        utl::error FLW 11 "scan: a chain holds only synchronizer first stages"
+    }
+    if {$index != $last} {
+        set flop [lindex $members $index]
+        set members [lreplace $members $index $index]
+        lappend members $flop
+    }
+    return $members
+}
+
+# Join SI to the previous flop's QN, the first to the chain's input port and
+# the last to its output, a port or an INSTANCE/PIN
+proc connect_chain {members scan_in scan_out} {
+    set block [ord::get_db_block]
+    set previous [[$block findBTerm $scan_in] getNet]
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set output [$block findBTerm $scan_out]
+    if {$output eq "NULL"} {
+        set slash [string last / $scan_out]
+        set output [[$block findInst [string range $scan_out 0 [expr {$slash - 1}]]] \
+            findITerm [string range $scan_out [expr {$slash + 1}] end]]
+    }
+    set old_net [$output getNet]
+    $output disconnect
+    $output connect $previous
+    remove_dead_drivers $old_net
+}
+
+# Remove the tie or buffer cells that drove a scan output before stitching
+proc remove_dead_drivers {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        return
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        set outputs_used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr outputs_used
+            }
+        }
+        if {$outputs_used == 0} {
+            odb::dbInst_destroy $inst
+            foreach input $inputs {
+                remove_dead_drivers $input
+            }
+        }
+    }
+}

@@ -1,0 +1,37 @@
+# Bank views for the top
+
+source flow/scripts/openroad.tcl
+set corner $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# Read the placed bank with one corner's libraries only
+# With several corners loaded, the fast view takes the slow clock-to-output.
+load_checkpoint place $corner
+
+# Read the constraints without any driving cell, which write_timing_model
+# would otherwise count into every arc of the view
+set channel [open constraints/$level(top).func.sdc]
+set lines {}
+foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+        lappend lines $line
+    }
+}
+close $channel
+set view_sdc $views_dir/views_$corner.sdc
+set channel [open $view_sdc w]
+puts $channel [join $lines "\n"]
+close $channel
+set ::timing_views 1
+read_constraints $view_sdc
+check_constraints
+
+# Write the timing model and, once, the abstract
+estimate_parasitics -placement
+write_timing_model -library_name arc_bank_$corner -cell_name arc_bank $views_dir/arc_bank_$corner.lib
+puts "flow: wrote $views_dir/arc_bank_$corner.lib"
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/arc_bank.lef
+    puts "flow: wrote $views_dir/arc_bank.lef"
+}
