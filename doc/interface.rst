@@ -304,7 +304,8 @@ move again.
 Rules of the neighbours
 -----------------------
 
-The block relies on the following rules. The testbench asserts them on its own stimulus,
+The block relies on the following rules. The testbench asserts two of them on its own
+ports, DR-3 (the acknowledged PSN only advances) and the ring rule (one frame at a time),
 and its reference model releases contexts by DR-13.
 
 .. list-table::
@@ -325,8 +326,12 @@ and its reference model releases contexts by DR-13.
        2\ :sup:`23` or more past its PSN, so that serial comparison over half the PSN
        space is exact.
    * - PSN order
-     - The transport offers the new atomics of a source in PSN order. A
-       retransmission may come at any time. The fence relies on this rule.
+     - The new atomics of a source reach the block in PSN order. After a RETRY the
+       transport offers the atomics of that source again in PSN order, starting at the
+       refused PSN (go-back-N), so that a later PSN is never offered ahead of an
+       earlier refused one. Any other retransmission may come at any time. The fence
+       relies on this rule, and with three or more refused PSNs out of order it does
+       not keep their order alone (*Specification*, section "Way selection").
    * - Sweep
      - The watermark of a source moves less than 2\ :sup:`22` within any
        256 x ``scrub_interval`` cycles (one scrub sweep), and the scrub is not turned
@@ -355,6 +360,10 @@ and its reference model releases contexts by DR-13.
    * - DR-4
      - ``rst_n`` is asserted only together with the transport's reset of the port's
        connections.
+   * - Ring
+     - Software sends one frame at a time on ``ring_in`` and waits for it on
+       ``ring_out`` before it sends the next. A frame is valid for one ``ring_clk``
+       cycle.
 
 The order rule of `Order of answers`_ makes the DR-13 release exact: when a replay is
 transferred, every earlier request of its bank has had its verdict transferred or is
@@ -372,31 +381,37 @@ with one PSN parity (``psn[0]``).
 * A watermark and a watermark-valid flag for each source.
 * A fence for each source: a valid flag and a PSN.
 
-PSNs compare modulo 2\ :sup:`24`: ``a`` is *at or below* ``b`` when
-``(b - a) mod 2^24 < 2^23``, and *after* ``b`` otherwise. A stored result is *acked*
+PSNs compare modulo 2\ :sup:`24`. ``a`` is *at or below* ``b`` when
+``(b - a) mod 2^24 < 2^23``. ``a`` is *after* ``b`` when ``b`` is at or below ``a`` and
+``a != b``, and *before* ``b`` when it is neither equal to ``b`` nor after it, so two
+PSNs exactly 2\ :sup:`23` apart are each before the other. A stored result is *acked*
 when the watermark of its source is valid and the result's PSN is at or below it. A
 fence is *active* when it is valid and not at or below a valid watermark of its source.
 
 The block removes an acked result at the latest at the next lookup or scrub of its set.
 An acked result is never a hit and never occupies a way, so under the sweep and M-2
 rules your model can remove it as soon as the acknowledgment is taken, and need not store
-an insert whose PSN is already acked.
+an insert whose PSN is already acked. In the same way a fence that is valid but not
+active has no effect, and the block erases it when a lookup of its source or the scrub of
+either set of its source sees it, so under the sweep rule your model can erase it as
+soon as the acknowledgment that covers it is taken.
 
 A lookup (opcode 0 to 2) of source ``s`` and PSN ``p`` takes the first outcome that
 applies:
 
 #. An in-flight entry holds ``s`` and ``p``: IN_PROGRESS.
 #. A stored result of the set has PSN ``p``: replay of that result.
-#. The watermark of ``s`` is valid and ``p`` is at or below it: STALE. An active fence of
-   ``s`` at ``p`` is cleared.
+#. The watermark of ``s`` is valid and ``p`` is at or below it: STALE.
 #. The fence of ``s`` is active and ``p`` is after the fence PSN: RETRY, not counted.
 #. The set holds fewer than four stored results and in-flight entries together (an
    in-flight entry belongs to the set of its source and PSN parity), and the bank has
    a free in-flight entry: EXECUTE, and ``(s, p)`` becomes in flight. A
    fence of ``s`` at ``p`` is cleared.
-#. Otherwise: RETRY, counted as an allocation fail. If the fence of ``s`` is not active,
-   or ``p`` is before the fence PSN, the fence is set to ``p``. The fence therefore holds
-   the earliest PSN of ``s`` refused by this rule.
+#. Otherwise: RETRY, counted as an allocation fail. The fence of ``s`` is set to ``p``
+   when no fence of ``s`` is active or when ``p`` is before the active fence PSN. The
+   fence therefore holds the earliest PSN of ``s`` refused by this rule. Because rule 4
+   refuses every PSN after an active fence, the block simply sets the fence to ``p`` on
+   every refusal by this rule.
 
 An insert of ``(s, p)`` removes the in-flight entry of ``(s, p)`` and stores its status
 and result in the set, even when ``p`` is already acked. An insert that matches no
@@ -429,20 +444,25 @@ Entry age
 ---------
 
 An in-flight entry whose insert has not arrived is marked overdue between 3,841 and 4,096
-cycles after its reservation, and the overdue counter counts it once. It is never
-completed by the block: duplicates still get IN_PROGRESS, and its insert completes it
-whenever it is taken. The reservation edge lies at least 5 cycles after the request's
-transfer and at least 4 cycles before the first edge at which the verdict is offered.
+cycles after the edge at which the entry is written, and the overdue counter counts it
+once. It is never completed by the block: duplicates still get IN_PROGRESS, and its
+insert completes it whenever it is taken. The entry is written at least 6 cycles after
+the request's transfer and at least 3 cycles before the first edge at which the verdict
+is offered.
 
 Timing of outcomes
 ------------------
 
-Cycle ``r`` is the edge at which a request is transferred. The request is uncontended
-when it issues as soon as it reaches its bank and its answer moves on at once. No scrub,
-and no request or insert of its bank transferred up to ``r``, waits for or takes its
-issue slot, the top holds a request credit for its bank, the bank holds an answer credit,
-and its output register is free when the answer reaches it. The windows below are exact
-for uncontended requests.
+Cycle ``r`` is the edge at which a request is transferred. The windows below are exact
+for an uncontended pipeline, in which the request issues as soon as it reaches its bank
+and its answer moves on at once. The top then holds a request credit for its bank, no
+earlier request of its bank is still waiting to issue, the bank holds an answer credit,
+and the output register is free when the answer reaches it.
+
+Inserts and the scrub take the issue slot ahead of a lookup. Each insert of its bank that
+issues in a cycle in which the lookup was ready to issue moves all of the lookup's
+windows one cycle later, so a run of ``k`` such inserts moves them ``k`` cycles. A due
+scrub moves them one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -453,16 +473,15 @@ for uncontended requests.
    * - Latency
      - The verdict or replay of a request transferred at ``r`` is first offered at edge
        ``r + 9`` (valid is sampled 1 there) and is transferred there if ready is 1. The
-       limit is 10. A due scrub, or an insert of its bank transferred at ``r``, delays
-       the request by one cycle and moves each window below one cycle later.
+       limit is 10.
    * - Acknowledgment
      - A lookup or CLOSE transferred at ``r`` sees every acknowledgment of its bank
        taken at an edge up to ``r + 2``, and none taken at ``r + 3`` or later.
    * - Insert
      - A lookup or CLOSE transferred at ``r`` sees every insert of its bank transferred
-       at an edge up to ``r - 1``, and none transferred at ``r + 1`` or later. An insert
-       transferred at ``r`` reaches the bank together with the request, issues first
-       and is seen.
+       at an edge up to ``r``, and none transferred at ``r + 1`` or later. An insert
+       transferred at ``r`` reaches the bank with the request and issues first, so it
+       is one of the inserts that move the windows.
    * - Two requests
      - Requests of one bank take effect in the order of their transfers. The second of
        two consecutive requests sees the outcome of the first.
@@ -539,11 +558,13 @@ Where requests meet
 Order of answers
 ----------------
 
-The answers of one bank leave in the order of their requests, with one exception: a
-verdict may be transferred before the replay of an earlier request of its bank while that
-replay waits on a stalled ``replay_ready``. A replay is never transferred before the
-verdict of an earlier request of its bank. Verdicts of one bank are transferred in
-request order, and so are replays of one bank. The order between banks is free.
+A bank produces its answers in the order of its requests, and they reach the verdict and
+replay ports in that order in the following sense. A replay of bank ``b`` is transferred
+only after every verdict of bank ``b`` produced before it has been transferred.
+Verdicts of one bank are transferred in the order in which the bank produced them, and so
+are replays of one bank. A verdict can be transferred before a replay that its bank
+produced earlier, while that replay waits on ``replay_ready``. The order between banks is
+free.
 
 Resets at the ports
 -------------------
@@ -568,7 +589,9 @@ No port accepts a transfer while the logic behind it is in reset.
        that samples ``insert_ready`` 1. ``T`` lies between ``k + 34`` and ``k + 40``,
        because the top stretches the core reset by 32 cycles. A request, insert or
        acknowledgment at ``T`` is taken. Acknowledgments before ``T - 1`` are ignored,
-       and one at ``T - 1`` is free.
+       and one at ``T - 1`` may or may not be taken. The top's acknowledgments counter
+       counts exactly the acknowledgments that are taken, so it includes one at
+       ``T - 1`` only when that one is taken.
    * - After the core reset
      - No stored results, in-flight entries, watermarks or fences, all counters 0, the
        state-lost bit of every bank set. A ``rst_n`` pulse of any length has this
@@ -624,15 +647,20 @@ passes every node in ring order and leaves at ``ring_out``.
      - banks 7, 6, 5, 4
 
 A node whose incoming target is 0 performs the access and sends the frame on with target
-15. A write updates a writable register and returns the frame unchanged. A read replaces
+15. A write updates a writable register and leaves the data unchanged. A read replaces
 the data with the register's value. Any other node sends the frame on with the target
 decremented modulo 16. A frame therefore returns with target ``(t + 7) mod 16`` for any
 sent target ``t``, and targets 9 to 15 reach no node.
 
-You send one frame at a time and wait for it on ``ring_out`` before you send the next.
-The testbench asserts this. A frame is valid for one ``ring_clk`` cycle, and returns after at
-least 9 and at most 32 ``ring_clk`` cycles. A counter read waits in its node for a
-handshake with ``clk``, which adds a few cycles.
+Frames follow the ring rule of `Rules of the neighbours`_. Count the round trip from the
+``ring_clk`` edge that samples the frame at ``ring_in`` to the first edge that samples
+``ring_out_valid`` 1, which stays 1 for one cycle. The round trip is between 9 and 32
+``ring_clk`` cycles. Each of the nine nodes holds the frame in one frame register for one
+cycle, so a frame that reads no counter takes exactly 9. A counter read also waits in its
+node for the handshake with ``clk`` (an edge to start it, three ``clk`` cycles, two
+synchronizer edges and an edge to send the frame on), which adds 4 cycles at 1.0 GHz, or
+5 when a synchronizer resolves late. The bound of 32 leaves room for a slower ``clk`` and
+for a node that has just left the ring reset.
 
 Registers
 ~~~~~~~~~
@@ -648,8 +676,8 @@ Registers
    * - 0
      - control
      - RW
-     - [10:0] ``scrub_interval`` in ``clk`` cycles, 1,024 after the ring reset, 0 turns
-       the scrub off, 1 to 15 for test only; [31:11] read 0
+     - [10:0] ``scrub_interval`` in ``clk`` cycles, 1,024 after the ring reset;
+       [31:11] read 0
    * - 1
      - status
      - RW1C, RO
@@ -713,18 +741,20 @@ Registers
      - RO
      - read 0
 
-From 16 to 2,047 the scrub takes exactly one issue slot of its bank in every
-``scrub_interval`` cycles. Values from 1 to 15 are for test only, because a scrub every
-few cycles takes most of the issue slots. For them the hardware scrubs at least once
-every 16 cycles and the exact rate is not specified, so a test that uses them must not
-depend on it.
+The scrub takes exactly one issue slot of its bank in every ``scrub_interval`` cycles,
+and 0 turns it off. The hardware takes an interval of 1 as 2, so that the scrub leaves
+every other slot free, while the register reads back the value written. Values from 16
+to 2,047 are for operation. Values below 16 are for test only, because a scrub every few
+cycles takes most of the issue slots.
 
 Counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset. A
 write to a read-only register has no effect. After the block has been idle for 16
 ``clk`` cycles, a counter read returns the exact count of every event before.
 
-A counter read that reaches its node while the bank's core reset is asserted returns 0 at
-once. One in progress when the core reset begins returns 0 or the count before the reset.
+A counter read that reaches its node while the core reset is asserted returns 0 at once.
+This holds at the top node as at a bank, because the top's counters also count on
+``clk`` and are cleared with the core reset. A counter read in progress when the core
+reset begins returns 0 or the count before the reset.
 A read never waits for the core reset to end. A write of 1 to state_lost while the core
 reset is still asserted leaves it set.
 

@@ -100,8 +100,10 @@ Way selection is the heart of the bank. In one cycle it takes the four tags, the
 results, the four valid bits, the watermark and watermark-valid bit of the source (with
 the acknowledgment bypasses of `Pipeline`_), the in-flight match, the fence of the
 source, and the commit of the operation one ahead of it. PSNs compare in serial-number
-arithmetic modulo 2\ :sup:`24`: ``a`` is *at or below* ``b`` when
-``(b - a) mod 2^24 < 2^23``, and ``a`` is *after* ``b`` otherwise.
+arithmetic modulo 2\ :sup:`24`. ``a`` is *at or below* ``b`` when
+``(b - a) mod 2^24 < 2^23``. ``a`` is *after* ``b`` when ``b`` is at or below ``a`` and
+``a != b``, and *before* ``b`` when it is neither equal to ``b`` nor after it. Two PSNs
+exactly 2\ :sup:`23` apart are therefore each before the other.
 
 For way ``w`` of the set, with ``parity = psn[0]`` of the request:
 
@@ -126,10 +128,9 @@ The verdict of a lookup (opcode 0, 1 or 2) is the first rule that applies.
      - Replay of the source, PSN, status and result of that way.
    * - 3
      - ``stale``.
-     - STALE. A valid fence of the source with this PSN is cleared.
+     - STALE.
    * - 4
-     - The fence of the source is valid, not at or below the watermark, and ``psn``
-       is after the fence PSN.
+     - The fence of the source is active, and ``psn`` is after the fence PSN.
      - RETRY (fenced). Not counted.
    * - 5
      - A free way and a free in-flight entry exist. A way is free when it is invalid
@@ -139,8 +140,16 @@ The verdict of a lookup (opcode 0, 1 or 2) is the first rule that applies.
    * - 6
      - Otherwise.
      - RETRY (allocation fail), counted. The fence of the source is set to this PSN
-       if it is not active (valid and not at or below the watermark) or if this PSN
-       is before the fence PSN.
+       when no fence is active or when this PSN is before the active fence PSN.
+
+A fence is *active* when it is valid and, if ``wm_valid`` is set, not at or below the
+watermark. A PSN after an active fence is refused by rule 4 before it can fail
+allocation, so the hardware simply loads the PSN of every lookup that rule 6 refuses. A
+valid fence that is at or below the watermark is inactive, and it is erased when a lookup
+of its source or the scrub of either set of its source sees it. By the argument for acked
+entries in `The inserts and in-flight entries`_, the scrub reaches it while it is still
+at or below the watermark, so it cannot become active again after the watermark has
+moved on.
 
 Whatever the verdict, every way found acked has its valid bit cleared at the commit edge.
 The opcode of a lookup is not compared: a duplicate is recognised by source and PSN
@@ -149,9 +158,9 @@ alone. A hit counts in the hits counter and an EXECUTE in the misses counter.
 The fence orders the atomics of a source around a RETRY for lack of room. It holds the
 earliest PSN of the source that rule 6 has refused since the fence was last cleared, and
 while it is active no later PSN of the source executes. Once room frees, that PSN
-therefore executes ahead of them, and its EXECUTE clears the fence. A refused lookup moves the fence back when its
-PSN is before the fence PSN, because otherwise the message model finds this order broken
-(``test=retry_full``):
+therefore executes ahead of them, and its EXECUTE clears the fence. A refused lookup
+moves the fence back when its PSN is before the fence PSN, because otherwise the message
+model finds this order broken (``test=retry_full``):
 
 #. Source A holds both in-flight entries.
 #. PSN n+1 of source B is refused and sets the fence to n+1.
@@ -159,12 +168,24 @@ PSN is before the fence PSN, because otherwise the message model finds this orde
 #. An entry frees. Without the move back, the retransmitted n+1 equals the fence PSN,
    executes and clears the fence, ahead of n.
 
-The fence can hold back only the PSNs after one that the bank has already refused. It
-relies on the transport offering the new atomics of a source in PSN order (*Interface*,
-section "Rules of the neighbours"). When a PSN is refused, every earlier PSN of the source
-has then been offered at least once, and has either executed or been refused itself. An
-atomic offered for the first time after a later PSN had executed could not be put back in
-order.
+The fence relies on in-order arrival, which is a rule of the transport (*Interface*,
+section "Rules of the neighbours"). The new atomics of a source reach the block in PSN
+order, and after a RETRY the transport offers the atomics of that source again in PSN
+order, starting at the refused PSN (go-back-N). When a PSN is refused, every earlier PSN
+of the source has therefore been offered and has either executed or been refused itself,
+and the fence keeps every later PSN from executing ahead of it.
+
+With three or more refused PSNs offered out of order, the fence alone does not keep the
+order:
+
+#. PSNs 0 to 3 of a source arrive. PSN 0 is refused and sets the fence, and PSNs 1 to 3
+   are fenced.
+#. PSN 0 executes and clears the fence.
+#. The retransmission of PSN 2 arrives before that of PSN 1 and is refused, which sets
+   the fence to 2. PSN 1 is then refused and moves the fence back to 1.
+#. PSN 1 executes and clears the fence, and PSN 3 can now execute ahead of PSN 2.
+
+That is why in-order arrival is a rule of the port and not a property of the fence.
 
 The CLOSE opcode (3) ends a source's connection so that the transport can restart it with
 a new PSN space. It uses the lookup pipeline and an answer credit. If any in-flight entry
@@ -179,8 +200,8 @@ The scrub is a maintenance operation that runs through the same stages without a
 answer. Every ``scrub_interval`` cycles it takes the next set of the scrub counter (0 to
 255 in turn), reads its tags, valid bits and the watermark of ``source_hi = set[7:1]``,
 and clears its acked ways. The scrub issues ahead of everything else, so it takes one
-issue slot in every ``scrub_interval`` cycles. The register and its limits are in
-*Interface*, section "Registers".
+issue slot in every ``scrub_interval`` cycles. The register, the values that the hardware
+takes and their limits are in *Interface*, section "Registers".
 
 The inserts and in-flight entries
 ---------------------------------
@@ -205,13 +226,13 @@ finds it acked. The pipeline model found the case without the first rule
 (``test=wrap_scrub`` covers a late insert followed by the sweep).
 
 Every entry has an age. A prescaler ticks every 256 cycles, and a 4-bit age counter of
-each valid entry counts the ticks from its reservation. The sixteenth tick marks the entry
-overdue and counts it once in the overdue counter, so an entry is marked between 3,841 and
-4,096 cycles after its reservation. An overdue entry is never completed by the bank:
-duplicates still get IN_PROGRESS, and its insert completes it whenever it arrives. A
-result that arrives late is real, so throwing it away would replay a wrong answer. A lost
-insert therefore holds its entry and way until a core reset. A CLOSE of that source is
-refused for the same time.
+each valid entry counts the ticks from the edge at which the entry is written (E7, see
+`Pipeline`_). The sixteenth tick marks the entry overdue and counts it once in the
+overdue counter, so an entry is marked between 3,841 and 4,096 cycles after that edge. An
+overdue entry is never completed by the bank: duplicates still get IN_PROGRESS, and its
+insert completes it whenever it arrives. A result that arrives late is real, so throwing
+it away would replay a wrong answer. A lost insert therefore holds its entry and way
+until a core reset. A CLOSE of that source is refused for the same time.
 
 Pipeline
 --------
@@ -294,6 +315,17 @@ bypass exists.
 An insert's effects (E5) are seen by every operation issued after it. An operation issued
 before it still finds the entry, so a duplicate gets IN_PROGRESS and never EXECUTE.
 
+The hardware moves some of this work by a cycle to shorten its critical paths. The
+in-flight search and the decode of the fence row start one cycle before issue (E3 to E4),
+on the operation about to issue. The free-entry pick finds the two lowest free entries a
+cycle ahead, and way selection takes the second when the operation ahead has just
+reserved the first. The table writes of a commit (entry reservation, valid-bit clears,
+fence update, CLOSE clears) land one edge after E6, from the commit register, and are
+merged into a read at that edge. At the ports this is the same as writes at E6, and the
+age of an entry counts from E7. The only case in which it would differ is an insert that
+issues at the E6 of its own EXECUTE, which the hardware drops. A legal atomic unit cannot
+send that insert, because the verdict leaves the bank at E7.
+
 A CLOSE is ordered against acknowledgments by the same watermark rule. An acknowledgment
 of its source that was in the bank input register at an edge before the CLOSE's E6
 belongs before the CLOSE, and a CLOSE that gets EXECUTE erases it, even when the
@@ -303,12 +335,13 @@ The transport sends no acknowledgment in that window, so the outcome at the port
 not depend on it.
 
 The answer formatter puts the replay or verdict fields (*Interface*, section "Bank
-ports") into the output register. The top holds the answers of each bank in order in that bank's
-answer FIFO. A verdict moves into the verdict output register, and a replay into the
-replay output register, when that register is empty or being taken at that edge. Banks
-whose heads compete for one output register are served in round-robin order. A replay of
-bank ``b`` moves only while the verdict output register holds no verdict of bank ``b``
-that has not been taken, so a replay never overtakes an earlier verdict of its bank.
+ports") into the output register. The top holds the answers of each bank in order in that
+bank's answer FIFO. A verdict moves into the verdict output register, and a replay into
+the replay output register, when that register is empty or being taken at that edge.
+Banks whose heads compete for one output register are served in round-robin order. A
+replay of bank ``b`` moves only at an edge at which the verdict output register holds no
+verdict of bank ``b``, taken at that edge or not. This gives the order of answers stated
+in *Interface*, section "Order of answers".
 
 Credits and FIFO depths
 -----------------------
@@ -451,8 +484,8 @@ Three kinds of signal cross between the domains.
 * A counter is read through a toggle handshake. The ring node toggles a request, the
   ``clk`` side copies the counter into a holding register and toggles back, and the ring
   node takes the stable holding register.
-* The core reset of each bank is synchronized into ``ring_clk`` for the state-lost bit and
-  for counter reads during the reset.
+* Every ring node, the top's included, synchronizes the core reset into ``ring_clk`` for
+  counter reads during the reset, and each bank's node also for the state-lost bit.
 
 Clock gates gate the valid-bit rows, the in-flight entries, the pipeline data registers,
 the frame registers and the counters. Gating is worthwhile only where a group of
@@ -492,7 +525,7 @@ state-lost bit.
        bank's FIFOs, pipeline and in-flight table. Clears every valid bit,
        watermark-valid bit, fence and counter, and restores every credit. Sets each
        bank's state-lost bit. The ring keeps running, and a counter read answers 0 at
-       once while the bank's core reset is asserted.
+       once while the core reset is asserted, at the top node as at a bank.
    * - Ring (``ring_rst_n``)
      - Returns configuration to its defaults and drops frames in the ring. Leaves the
        state-lost bits and all traffic untouched.
@@ -537,8 +570,9 @@ Sizes and margins
      - ``INFLIGHT_DEPTH`` / 72 = 32 / 72
      - 0.44 a cycle
    * - In-flight flip-flops
-     - 32 entries x 40 (valid, ``source_hi`` 7, ``psn`` 24, way 2, age 4, two flags)
-     - about 1,280
+     - 32 entries x 42 (valid, ``source_hi`` 7, ``psn`` 24, one-hot way 4, age 4, two
+       flags)
+     - about 1,344
    * - Scrub sweep
      - 256 sets x 1,024 cycles at 1 GHz
      - 262,144 cycles, 0.26 ms
@@ -568,11 +602,12 @@ therefore holds with a wide margin at any interval from 16 up, and way selection
 clears every acked way it sees.
 
 The depth of the in-flight table moves the size most, and the requirement asks for the
-depth nearest 24,000 cells a bank. A trial synthesis with one cell mapping gave 22,087
-cells at a depth of 8, 23,144 at 16 and 25,496 at 32, about 145 cells an entry. The flow's
-own synthesis gave 20,848 cells at 16, which puts 32 at about 23,200, so 32 is the
-nearest depth within 10 to 32. The eight banks together then sustain 3.6 new atomics a
-cycle when the traffic is spread over their sources.
+depth nearest 24,000 cells a bank. A trial synthesis of the current RTL (a scratch flow,
+all LVT, at SS) gave about 22,208 cells a bank at a depth of 32, 7,877 of them
+flip-flops, and 19,918 at a depth of 16, about 143 cells an entry. Even the largest
+accepted depth stays below 24,000, so 32 is the nearest depth within 10 to 32. The count
+of the project's own flow is recorded in the run table. The eight banks together then
+sustain 3.6 new atomics a cycle when the traffic is spread over their sources.
 
 Way selection has the cycle from E5 to E6. At SS the memory output arrives after
 218 ps x 1.1 = 240 ps, and the uncertainty and the setup of the E6 flip-flops take about
@@ -808,9 +843,9 @@ What the models leave out limits what they prove.
   therefore not checked. With two ways, two entries and two unacknowledged PSNs no
   lookup is refused, so the model never triggers the fence.
 * The fence is checked only in the message model, with two sources and two PSNs.
-  Three or more PSNs of one source are not checked. By the rules of `Way selection`_,
-  once the fence PSN has executed, the other refused PSNs of the source execute in the
-  order in which they are offered again.
+  Three or more PSNs of one source are not checked. With three or more, the order rests
+  on the in-order rule of the transport (`Way selection`_ gives the case that the fence
+  alone does not cover).
 
 The writer of the models had to decide the following.
 
