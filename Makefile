@@ -17,13 +17,10 @@ export THREADS TECH_DIR BANK_VIEWS
 # ABC hangs with a long temporary folder
 export TMPDIR := /tmp
 
-# The database that CI judges after global placement
-CI_BANK_PLACED := $(BUILD)/arc_bank/global_place.odb
-
 LEVEL ?= arc_bank
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all FORCE tech tech-check ci-flow clean-flow \
+.PHONY: all FORCE tech tech-check ci-flow clean-flow model \
 	synth floorplan pdn global-place place views \
 	bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-views \
 	top-synth top-floorplan top-pdn top-global-place top-place
@@ -133,10 +130,12 @@ $(BUILD)/arc_bank/stamps/views: $(BUILD)/arc_bank/place.odb FORCE
 $(BANK_VIEWS)/arc_bank.lef: $(BUILD)/arc_bank/stamps/views
 	@rm -f $(BANK_VIEWS)/*
 	$(call run_stage,arc_bank,views_SS,VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_TT,VIEW_CORNER=TT $(OPENROAD) flow/scripts/views.tcl)
 	$(call run_stage,arc_bank,views_FF,VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl)
-	@test -s $(BANK_VIEWS)/arc_bank_SS.lib -a -s $(BANK_VIEWS)/arc_bank_FF.lib -a -s $@
+	@for corner in SS TT FF; do test -s $(BANK_VIEWS)/arc_bank_$$corner.lib || exit 1; done
+	@test -s $@
 
-$(BANK_VIEWS)/arc_bank_SS.lib $(BANK_VIEWS)/arc_bank_FF.lib: $(BANK_VIEWS)/arc_bank.lef
+$(BANK_VIEWS)/arc_bank_SS.lib $(BANK_VIEWS)/arc_bank_TT.lib $(BANK_VIEWS)/arc_bank_FF.lib: $(BANK_VIEWS)/arc_bank.lef
 
 # Technology set-up from the installed kit
 tech:
@@ -150,6 +149,10 @@ tech-check:
 	  { echo "make: flow/tech/$$file differs from the kit; run make tech"; exit 1; }; \
 	done
 	@echo "make: flow/tech matches the installed kit"
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C murphi
 
 clean-flow:
 	rm -rf $(BUILD)/arc_bank $(BUILD)/arc_top $(TECH_DIR)

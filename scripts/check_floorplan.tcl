@@ -82,8 +82,9 @@ if {$level eq "arc_bank"} {
   set chain_blocks {0 0 0 0 0}
   set pin_sides {
     {request_* south} {insert_* south} {ack_* south} {answer_* south}
+    {clk south} {rst_n south}
     {ring_in_* west} {ring_out_* east}
-    {scan_* west} {rst_n west} {ring_rst_n west}
+    {scan_* west} {ring_clk west} {ring_rst_n west}
   }
   set expected_macros {fakeram_256x64 4 fakeram7_256x34 4 fakeregfile_128x64 1}
 } else {

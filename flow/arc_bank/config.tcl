@@ -3,6 +3,7 @@
 set level(top) arc_bank
 set level(rtl_files) [lsort [glob rtl/*.sv]]
 set level(blackboxes) {}
+set level(kept_registers) {}
 set level(extra_lefs) {}
 set level(extra_libs) {}
 

@@ -156,37 +156,40 @@ for {set way 0} {$way < 4} {incr way} {
 }
 $watermark_macro setPlacementStatus FIRM
 
-# Pin order on the south edge, west to east, LSB first
+# Place the bus pins on M5 along the south edge, west to east, LSB first
+# The groups follow the top's interfaces (acknowledgment, request, answer for
+# verdict and replay, insert), so that a column's buses reach the top's pins
+# without crossing. clk and rst_n stand between the request and answer groups,
+# and each credit takes the place that a ready takes at the top.
 set south_groups [list \
-    [concat request_valid [bus_bits request_data 45]] \
-    [concat insert_valid [bus_bits insert_data 101]] \
     [concat ack_valid [bus_bits ack_data 31]] \
-    [concat answer_valid answer_replay [bus_bits answer_data 101]] \
-    {request_credit insert_credit answer_credit}]
-
-# Place the bus pins on M5 across the south edge, clk in the middle
-# clk sits at the middle of the south edge, next to the column's clock branch
-# in the top's strip, so the bank's root and the top's strip registers share
-# the shortest branch and the north-row bank is reached straight up the column.
+    [concat request_valid request_credit [bus_bits request_data 45]] \
+    {clk rst_n} \
+    [concat answer_valid answer_replay answer_credit [bus_bits answer_data 101]] \
+    [concat insert_valid insert_credit [bus_bits insert_data 101]]]
 set south_pins {}
 foreach group $south_groups {
     if {$south_pins ne {}} {
-        lappend south_pins {}
+        lappend south_pins {} {}
     }
     lappend south_pins {*}$group
 }
-set middle [expr {[llength $south_pins] / 2}]
-set south_pins [linsert $south_pins $middle {} {} clk {} {}]
 place_pin_row $south_pins M5 south [expr {$x0 + 5.0}] [expr {$x1 - 5.0}]
 
-# Place the ring input, scan, resets and ring clock on the west edge, below the north row
-set west_pins [concat rst_n ring_rst_n ring_clk ring_in_valid [bus_bits ring_in_data 40] \
+# Place the ring input, ring reset and clock and scan on M4 at the south end of the west edge
+# The ring and the scan chains run from bank to bank, and in the north row from
+# east to west, so every hop crosses a bank's outline. The top has no
+# horizontal layer over a bank, so the pins sit at the south end of the side
+# edges, where each hop turns into the strip or the channel between the rows
+# after a few microns.
+set side_pitch [expr {8 * [layer_pitch M4]}]
+set west_pins [concat ring_rst_n ring_clk ring_in_valid [bus_bits ring_in_data 40] \
     scan_enable [bus_bits scan_in 5] [bus_bits scan_out 5]]
-place_pin_row $west_pins M4 west [expr {$y0 + 5.0}] [expr {$north_y - 5.0}]
+place_pin_row $west_pins M4 west [expr {$y0 + 1.0}] [expr {$y0 + 1.0 + [llength $west_pins] * $side_pitch}]
 
-# Place the ring output on the east edge, below way 3
+# Place the ring output on M4 at the south end of the east edge
 set east_pins [concat ring_out_valid [bus_bits ring_out_data 40]]
-place_pin_row $east_pins M4 east [expr {$y0 + 5.0}] [expr {$way3_y - 5.0}]
+place_pin_row $east_pins M4 east [expr {$y0 + 1.0}] [expr {$y0 + 1.0 + [llength $east_pins] * $side_pitch}]
 
 # Macro keep-outs for the tap and row step
 set macro_halo {1.08 1.08}

@@ -8,12 +8,22 @@ set level(rtl_files) [lsort [glob rtl/*.sv]]
 set level(blackboxes) {arc_bank}
 set level(extra_lefs) [list $::env(BANK_VIEWS)/arc_bank.lef]
 set level(extra_libs,SS) [list $::env(BANK_VIEWS)/arc_bank_SS.lib]
+set level(extra_libs,TT) [list $::env(BANK_VIEWS)/arc_bank_TT.lib]
 set level(extra_libs,FF) [list $::env(BANK_VIEWS)/arc_bank_FF.lib]
+
+# Each bank gets its own registered core and ring reset
+set level(kept_registers) {bank_rst_n bank_ring_rst_n}
 
 # Routing layers
 set level(min_layer) M2
 set level(max_layer) M7
 set level(min_clock_layer) M4
+
+# Route globally to M8 with no capacity on it
+# The global router closes the top routing layer over any block that is
+# obstructed up to the layer below it, which would leave the north row's buses
+# no M7 over the south row. One closed layer above M7 keeps M7 open there.
+set level(closed_layer) M8
 
 # Scan chains by clock: the top's own clk flops on chain 5, and its ring_clk
 # flops on chain 4 ahead of the banks' ring chain

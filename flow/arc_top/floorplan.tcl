@@ -31,16 +31,22 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 # half the density of the banks.
 set margin 2.16
 set channel_limit 12.0
+
+# Widen the west and east margins for the side pins of the outer banks
+# The ring input and scan of banks 0 and 4 and the ring output of banks 3 and
+# 7 (41 to 54 nets each) run along the die's side edges, which 2.16 um does
+# not hold.
+set side_margin 4.32
 set strip_height 60.48
 set column_pitch [snap_down [expr {$bank_width + $channel_limit}] 0.432]
 set row_pitch [snap_down [expr {$bank_height + $channel_limit}] 2.16]
 set core_width [snap_up [expr {3 * $column_pitch + $bank_width}] 0.432]
 set core_height [snap_up [expr {$strip_height + $row_pitch + $bank_height}] 2.16]
-set x0 $margin
+set x0 $side_margin
 set y0 $margin
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
-set die_width [expr {$x1 + $margin}]
+set die_width [expr {$x1 + $side_margin}]
 set die_height [expr {$y1 + $margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -80,28 +86,38 @@ for {set column 1} {$column < 4} {incr column} {
 create_blockage -region [list $x0 [expr {$south_y + $bank_height}] $x1 $north_y] -soft
 
 # Place the five interfaces on M5 along the south edge in the transport
-# engine's order, west to east, each LSB first, with clk and rst_n in the middle
-set interfaces [list \
+# engine's order, west to east, each LSB first
+# clk and rst_n stand at the middle of the edge, between the verdict and replay
+# groups, where the clock trunk starts between the second and third columns.
+# The west half then holds 135 bus pins and the east half 212.
+proc interface_row {interfaces} {
+    set pins {}
+    foreach interface $interfaces {
+        if {$pins ne {}} {
+            lappend pins {} {}
+        }
+        lappend pins {*}$interface
+    }
+    return $pins
+}
+set west_half [interface_row [list \
     [concat ack_valid [bus_bits ack_data 34]] \
     [concat request_valid request_ready [bus_bits request_data 48]] \
-    [concat verdict_valid verdict_ready [bus_bits verdict_data 48]] \
+    [concat verdict_valid verdict_ready [bus_bits verdict_data 48]]]]
+set east_half [interface_row [list \
     [concat replay_valid replay_ready [bus_bits replay_data 104]] \
-    [concat insert_valid insert_ready [bus_bits insert_data 104]]]
-set south_pins {}
-foreach interface $interfaces {
-    if {$south_pins ne {}} {
-        lappend south_pins {} {}
-    }
-    lappend south_pins {*}$interface
-}
-set middle [expr {[llength $south_pins] / 2}]
-set south_pins [linsert $south_pins $middle {} {} {} clk {} {} rst_n {} {} {}]
-place_pin_row $south_pins M5 south [expr {$x0 + 10.0}] [expr {$x1 - 10.0}]
+    [concat insert_valid insert_ready [bus_bits insert_data 104]]]]
+set middle [expr {($x0 + $x1) / 2}]
+place_pin_row $west_half M5 south [expr {$x0 + 10.0}] [expr {$middle - 2.0}]
+place_pin_row {clk {} {} {} rst_n} M5 south [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+place_pin_row $east_half M5 south [expr {$middle + 2.0}] [expr {$x1 - 10.0}]
 
-# Place the ring and scan ports on M4 along the west edge of the strip and the south row
+# Place the ring and scan ports on M6 along the west edge of the strip
+# They stay off the edge beside bank 0, where the margin carries the nets to
+# the west pins of banks 0 and 4 and nothing can turn east over the banks.
 set west_pins [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data 40] \
     ring_out_valid [bus_bits ring_out_data 40] scan_enable [bus_bits scan_in 6] [bus_bits scan_out 6]]
-place_pin_row $west_pins M4 west [expr {$y0 + 5.0}] [expr {$south_y + $bank_height - 5.0}]
+place_pin_row $west_pins M6 west [expr {$y0 + 2.0}] [expr {$south_y - 2.0}]
 
 # Macro keep-outs for the tap and row step
 set macro_halo {1.08 1.08}

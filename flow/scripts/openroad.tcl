@@ -49,8 +49,15 @@ proc save_checkpoint {stage} {
 # Routing layers of the level and the layer RC used before routing
 proc set_stage_layers {} {
     global level
-    set_routing_layers -signal $level(min_layer)-$level(max_layer) \
-        -clock $level(min_clock_layer)-$level(max_layer)
+    set top_layer $level(max_layer)
+    if {[info exists level(closed_layer)]} {
+        set top_layer $level(closed_layer)
+    }
+    set_routing_layers -signal $level(min_layer)-$top_layer \
+        -clock $level(min_clock_layer)-$top_layer
+    if {[info exists level(closed_layer)]} {
+        set_global_routing_layer_adjustment $level(closed_layer) 1.0
+    }
     set channel [open flow/tech/layer_rc.csv]
     foreach line [split [read $channel] "\n"] {
         if {$line eq {} || [string index $line 0] eq "#"} {

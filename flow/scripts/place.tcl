@@ -63,5 +63,8 @@ report_stage place place
 save_checkpoint place
 
 # Judge routability from a trial global route, which the checkpoint does not keep
+# Derate every signal layer by the platform's 25% here, not before placement,
+# where the placer would read it as congestion and inflate the cells.
+set_global_routing_layer_adjustment $level(min_layer)-$level(max_layer) 0.25
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build_dir/reports/place_congestion.rpt
 save_picture place

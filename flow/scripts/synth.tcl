@@ -20,6 +20,19 @@ foreach module $level(blackboxes) {
 yosys read_slang {*}$slang_args {*}$level(rtl_files)
 yosys hierarchy -check -top $top
 
+# Keep every bit of the level's per-bank registers on its own flop
+# Synthesis merges flops with equal inputs, which would leave one flop driving
+# a signal to all eight banks across the die. Bit-level flops marked keep are
+# not merged.
+if {[llength $level(kept_registers)] > 0} {
+    yosys proc
+    foreach register $level(kept_registers) {
+        yosys select -assert-any w:$register %ci1:+\$dff\[Q\] w:$register %d
+        yosys techmap w:$register %ci1:+\$dff\[Q\] w:$register %d
+        yosys setattr -set keep 1 w:$register %ci1:+\$_DFF_P_\[Q\] w:$register %d
+    }
+}
+
 # Elaborate and flatten, leaving adders and all other logic to ABC, since the
 # kit's full and half adder cells are slow at 1 GHz
 yosys synth -top $top -flatten -noabc
