@@ -68,9 +68,10 @@ First review
      - Nine macros in one row are 110.96 um wide and leave 7 um of a 118 um edge for
        five pin channels that need about 8 um each.
      - serious
-     - Ways 0 to 2 and the watermark macro along the north edge as mirrored pairs on
-       common channels, way 3's pair on the upper east edge. Channels of 8 um and 6 um
-       are derived from pins and hold buffers.
+     - Ways 0 to 2 along the north edge as mirrored pairs on common channels, the
+       watermark macro at the east end of that row, way 3's pair on the east edge below
+       it. The floorplan script derives each channel from its pins' escapes and hold
+       buffers, 9.072 um for a pair and 8.64 um for the watermark macro.
      - The first placed bank
    * - DR-7
      - The top grid drops about 2.0% with bumps 50 um apart, against a top share of 1.7%,

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``arc_top`` is a hard block of about 530 um by 330 um that you place beside the reliable
+``arc_top`` is a hard block of 546.48 um by 365.04 um that you place beside the reliable
 transport of each 400 Gb/s port, so the NIC carries two of them. It contains eight
 hardened ``arc_bank`` partitions and the top's own logic, and it is closed at 1.0 GHz at
 SS, 0.63 V and 100 C. What the block does at its ports is specified in *Interface*, and
@@ -13,9 +13,10 @@ Pin order
 All five wide interfaces leave the long south edge in the pin order of the transport
 engine, so that the buses run straight between the two blocks without crossing. From west
 to east the south edge holds the acknowledgment, request, verdict, replay and insert
-interfaces. ``clk`` and ``rst_n`` sit at the middle of the edge, between the verdict and
-replay groups. Inside a group the valid comes first, then the ready, then the data bus,
-least significant bit first, west to east.
+interfaces. ``clk`` and ``rst_n`` sit near the middle of the edge, between the verdict and
+replay groups, in the channel between the second and third columns of banks. Inside a
+group the valid comes first, then the ready, then the data bus, least significant bit
+first, west to east.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -54,8 +55,12 @@ least significant bit first, west to east.
        ``insert_data[103]``
      - 106
 
-That is 347 bus pins and two clock and reset pins, all on M5. The west half of the edge
-holds 135 bus pins and the east half 212. The exact positions are in the block's LEF.
+That is 347 bus pins and two clock and reset pins, all on M5. The bus pins are 16 M5
+tracks (0.768 um) apart, with two free slots between groups. The west half of the edge
+holds 135 bus pins from 89.820 um to 195.804 um, ``clk`` and ``rst_n`` stand at
+272.316 um and 274.236 um, and the east half holds 212 bus pins from 321.948 um to
+485.532 um, all measured from the west corner. The exact positions are in the block's
+LEF.
 
 Inside the block every bank keeps the same west-to-east order on its own south edge:
 acknowledgment, request, answer (which feeds the verdict and replay groups), insert. The
@@ -65,8 +70,11 @@ buses of each bank therefore run to the top's pins without crossing one another.
 The west edge holds, from south to north, ``ring_clk``, ``ring_rst_n``,
 ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[39]``, ``ring_out_valid``,
 ``ring_out_data[0]`` to ``ring_out_data[39]``, ``scan_enable``, ``scan_in[0]`` to
-``scan_in[5]`` and ``scan_out[0]`` to ``scan_out[5]``, on M6. No pin is on the north or
-east edge.
+``scan_in[5]`` and ``scan_out[0]`` to ``scan_out[5]``, on M6, 9 M6 tracks (0.576 um)
+apart, from 4.752 um to 60.048 um above the south corner. They stand beside the top's
+logic strip only, because the edge beside the banks carries the block's own nets to the
+west pins of banks 0 and 4. No pin is on the north or east edge. Signals inside the
+block use M2 to M7, and the supply pins are the top's M9 straps.
 
 Every port is registered inside the block. The block's timing assumes these external
 delays at the pins, so your side of each path must fit in the rest of the cycle:
@@ -136,8 +144,8 @@ which the package must provide:
 
 The analysis assumes 4 mW for each ``fakeram_256x64``, 2.5 mW for each
 ``fakeram7_256x34`` and 3 mW for each watermark macro, about 29 mW of macro power and
-about 33 mW in all for a bank, or about 2.4 W/mm\ :sup:`2`. These figures are estimates,
-and the sign-off run of each level states what it measured.
+about 33 mW in all for a bank, or about 1.9 W/mm\ :sup:`2` over its core. These figures
+are estimates, and the sign-off run of each level states what it measured.
 
 Hand-off views
 --------------

@@ -891,7 +891,9 @@ and output is a flip-flop inside the bank.
      - west
      - the same chains
 
-A bank has 286 bus pins on its south edge, and ``clk`` and ``rst_n`` with them.
+A bank has 286 bus pins on its south edge, on M5, and ``clk`` and ``rst_n`` with them.
+The ring and scan pins are on M4 at the south end of the west and east edges.
+*Specification*, section "Floorplan" gives the order and positions of every pin.
 
 The bank has no ready. The top sends a request or an insert only while it holds a credit
 for that FIFO, and the bank sends an answer only while it holds an answer credit. After

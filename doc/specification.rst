@@ -582,12 +582,38 @@ Sizes and margins
    * - Bank macro area
      - 4 x 16.72 x 42.0 + 4 x 8.93 x 42.0 + 8.36 x 33.6 um\ :sup:`2`
      - 4,590 um\ :sup:`2`
-   * - Bank cells
-     - About 24,000 cells
-     - about 2,900 um\ :sup:`2`
+   * - Bank cells, synthesized
+     - The project's flow at an ``INFLIGHT_DEPTH`` of 32, of which 7,877 are
+       flip-flops. Area by the cells' outlines.
+     - 23,358 cells, 3,965 um\ :sup:`2`
+   * - Scan growth
+     - 7,877 flip-flops, each ``DFFHQNx1`` swapped for a larger ``SDFHx1`` at the
+       start of placement
+     - 574 um\ :sup:`2`
+   * - Bank core area
+     - (3,965 + 574 + 4,590) um\ :sup:`2` at 54% utilization
+     - 16,906 um\ :sup:`2`
    * - Bank core
-     - 7,490 um\ :sup:`2` at 54% utilization
-     - 118 x 118 um
+     - Width set by the north row of macros, height by the area, rounded up to
+       2.16 um (see `Floorplan`_)
+     - 121.392 x 140.400 um
+   * - Bank die
+     - The core and a margin of 2.16 um on every side
+     - 125.712 x 144.720 um
+   * - Bank, placed
+     - 25,167 cells, of which 2,976 are taps. 4,692 um\ :sup:`2` of cells,
+       87 um\ :sup:`2` of taps and 4,590 um\ :sup:`2` of macros in 17,043 um\ :sup:`2`
+       of core.
+     - 55.0% utilization
+   * - Top cells
+     - Synthesized, and placed including 9,696 taps (see `Floorplan`_)
+     - 20,604 and 27,381
+   * - Block cells, synthesized
+     - 8 x 23,358 + 20,604, against the specification's about 207,000
+     - 207,468
+   * - Block cells, placed
+     - 8 x 25,167 + 27,381, of which 33,504 are taps
+     - 228,717
    * - Bank bus pins
      - From the bank port table of *Interface*
      - 286, with ``clk`` and ``rst_n`` 288
@@ -602,12 +628,15 @@ therefore holds with a wide margin at any interval from 16 up, and way selection
 clears every acked way it sees.
 
 The depth of the in-flight table moves the size most, and the requirement asks for the
-depth nearest 24,000 cells a bank. A trial synthesis of the current RTL (a scratch flow,
-all LVT, at SS) gave about 22,208 cells a bank at a depth of 32, 7,877 of them
-flip-flops, and 19,918 at a depth of 16, about 143 cells an entry. Even the largest
-accepted depth stays below 24,000, so 32 is the nearest depth within 10 to 32. The count
-of the project's own flow is recorded in the run table. The eight banks together then
-sustain 3.6 new atomics a cycle when the traffic is spread over their sources.
+depth nearest 24,000 cells a bank. The depth was chosen on a trial synthesis of the RTL
+in a scratch flow (all LVT, at SS), which gave about 22,208 cells a bank at a depth of
+32, 7,877 of them flip-flops, and 19,918 at a depth of 16, about 143 cells an entry. Even
+the largest accepted depth stays below 24,000, so 32 is the nearest depth within 10 to
+32. Every other cell count in this document comes from the project's own flow, which
+synthesizes the bank at a depth of 32 to 23,358 cells with the same 7,877 flip-flops,
+still below 24,000. The run records give the figures of each run. The eight banks
+together then sustain 3.6 new atomics a cycle when the traffic is spread over their
+sources.
 
 Way selection has the cycle from E5 to E6. At SS the memory output arrives after
 218 ps x 1.1 = 240 ps, and the uncertainty and the setup of the E6 flip-flops take about
@@ -617,80 +646,134 @@ compares with the acknowledgment bypass, and the pick.
 Floorplan
 ---------
 
+The floorplan scripts of both levels derive every size below from the netlist, the
+macros and the kit's tracks, and the figures are those of their runs (the run records).
+
 Bank
 ~~~~
 
-The bank core is 118 um by 118 um. The macros stand in two groups along the north and
-upper east edges, and logic fills the rest.
+The bank core is 121.392 um by 140.400 um, in a die of 125.712 um by 144.720 um with a
+margin of 2.16 um on every side. The north row of macros sets the width. The height
+comes from the area counted in the synthesized netlist: 3,965 um\ :sup:`2` of cells,
+574 um\ :sup:`2` for the scan swap of the 7,877 flip-flops and 4,590 um\ :sup:`2` of
+macros, at 54% utilization, give 16,906 um\ :sup:`2`, which is rounded up to a multiple
+of 2.16 um (8 rows and 45 M4 tracks). The placed bank fills 55.0% of its core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 26 18 40 16
 
    * - Macro
      - Size (um)
-     - Pins
+     - Signal pins, on the west edge in R0, on M4
+     - Clock pins
    * - ``fakeram_256x64``
      - 16.72 x 42.0
-     - 139 signal pins on the west edge, on M4 (75 inputs)
+     - 138, of which 74 are inputs
+     - ``clk``
    * - ``fakeram7_256x34``
      - 8.93 x 42.0
-     - 79 signal pins on the west edge, on M4 (45 inputs)
+     - 78, of which 44 are inputs
+     - ``clk``
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - 210 signal pins on the west edge, on M4 (146 inputs)
+     - 208, of which 144 are inputs
+     - ``rclk``, ``wclk``
 
-All nine macros in one row would be 110.96 um wide, which leaves 7 um of the 118 um edge
-for five pin channels. The tag and result macros of one way are therefore placed as a
-mirrored pair, the result macro in MY and the tag macro in R0, so that their pin edges
-face one common channel. Along the north edge, from west to east, stand the watermark
-macro (MY) with its channel, and the pairs of ways 0, 1 and 2: 85.3 um of macro and four
-channels. Way 3's pair stands on the upper east edge directly below way 2's pair, with
-its channel in line.
+All nine macros in one row would be 110.96 um wide and leave 10.4 um of the core's width
+for five pin channels of at least 8.64 um each. The tag and result macros of one way are
+therefore placed as a mirrored pair, the result macro in MY and the tag macro in R0, so
+that their pin edges face one common channel. The pairs of ways 0, 1 and 2 stand along
+the north edge from its west end, flush with the top of the core. The watermark macro
+(R0) stands at the east end of that row, also flush with the top, with its pins facing
+west across its own channel to the back of way 2's tag macro. Way 3's pair stands on the
+east edge below the north row, its tag macro against the edge. It is kept 8.64 um (the
+watermark channel's width) below the north row, and the nets of the way 2 and watermark
+channels leave westward through that gap. Way 3's channel lies almost directly below the
+watermark channel.
 
-A channel is sized by the vertical wiring of the macro pins that face it, because over
-the macros M5 carries the bank's vertical power straps. The vertical layers in a channel
-are M3 (pitch 0.036 um) and M5 (0.048 um), 48.6 tracks per um, of which three in five
-are left for signals after straps, via stagger and the cells' own pins. That is 29
-nets per um. Every data input also needs about five hold buffers at FF, because the
-memories' hold time is 50 ps. The buffers stand in rows under the wiring, at about
-0.07 um\ :sup:`2` each and 60% density.
+.. list-table:: Macro placement, lower left corner in the bank's die
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Way 0 result, tag
+     - MY, R0
+     - 2.160, 27.972
+     - 100.560
+   * - Way 1 result, tag
+     - MY, R0
+     - 36.936, 62.748
+     - 100.560
+   * - Way 2 result, tag
+     - MY, R0
+     - 71.712, 97.524
+     - 100.560
+   * - Watermark
+     - R0
+     - 115.192
+     - 108.960
+   * - Way 3 result, tag
+     - MY, R0
+     - 88.830, 114.622
+     - 49.920
+
+Every macro stands on a multiple of the M4 pitch in y, which keeps its pins on the M4
+tracks. Each macro has a keep-out of 1.08 um on every side,
+where tap insertion cuts the rows, so that no cell stands against a macro edge.
+
+A channel is sized from the macro pins that face it. The pins escape on the vertical
+layers M3 and M5 (pitches 0.036 um and 0.048 um), and half of those tracks are left for
+them after rails, straps and other nets, which is 24.3 nets per um. Every macro input
+also needs room for five ``HB1xp67`` hold buffers (0.216 um wide) at FF, because the
+memories' hold time is 50 ps, in half of the rows beside the macro. The channel takes the
+larger of the two widths, rounded up to 0.432 um (8 sites and 9 M4 tracks). Clock pins
+are not counted, and the watermark macro's 64 mask pins are, although they are tied to
+one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 17 17 16 15
+   :widths: 22 12 14 12 20 20
 
    * - Channel
-     - Nets
-     - Wiring width
+     - Pins
+     - Escape
+     - Inputs
      - Hold buffers
-     - Buffer width
-     - Chosen
+     - Width
    * - Way pair (0 to 3)
-     - 218
-     - 7.5 um
-     - 590
-     - 1.7 um
-     - 8 um
+     - 216
+     - 8.89 um
+     - 118
+     - 1.64 um
+     - 9.072 um
    * - Watermark
-     - 146
-     - 5.0 um
-     - 400
-     - 1.5 um
-     - 6 um
+     - 208
+     - 8.56 um
+     - 144
+     - 2.51 um
+     - 8.640 um
 
-The watermark macro's 64 mask pins are tied to one by tie cells at the pins and need no
-track, and clock pins get no hold buffer. The north row is then 85.3 um of macro, three
-8 um channels and one 6 um channel, 115.3 um in all, which leaves 1.35 um at each end of
-the edge. Way 2's nets leave the mouth of their channel westward on M6 over way 3's
-macros, which block only M1 to M4.
+The escapes set both widths, and five hold buffers on every input would need only
+1.64 um of a pair's channel. A pair with its channel is 34.722 um wide, so the north row
+is 3 x 34.722 + 8.64 + 8.36 = 121.166 um, which rounded up to 0.432 um gives the core
+width of 121.392 um. With the macros on the site grid, the placed channels are 9.072 um to
+9.092 um wide for the pairs and 8.738 um for the watermark macro.
 
-The input FIFOs and the issue logic sit in the middle of the south edge, and way
-selection below the macro row. All 286 bus pins and ``clk`` and ``rst_n`` are on the
-south edge, on M5. The bus pins stand in the same west-to-east order as the top's
-interfaces (acknowledgment, request, verdict, replay, insert), with the answer group in
-the place of the verdict and replay groups, which it feeds. Each credit pin belongs to the
-group of its interface, in the place that a ready takes at the top.
+The script constrains no logic to a region, and the placer arranges the rest of the core
+around the macros.
+
+All 286 bus pins and ``clk`` and ``rst_n`` are on M5 along the south edge, west to east
+in the table order below, each bus least significant bit first. The pins are 7 M5 tracks
+(0.336 um) apart, with two free slots between groups, from 13.308 um to 112.428 um along
+the edge. The groups follow the top's interfaces (acknowledgment, request, verdict,
+replay, insert), with the answer group in the place of the verdict and replay groups,
+which it feeds, so that a column's buses reach the top's pins without crossing. Each
+credit pin belongs to the group of its interface, in the place that a ready takes at the
+top.
 
 .. list-table:: Bank south edge, west to east
    :header-rows: 1
@@ -724,44 +807,126 @@ group of its interface, in the place that a ready takes at the top.
        ``insert_data[100]``
      - 103
 
-The ring pins are on the west (``ring_in``) and east (``ring_out``) edges, with
-``ring_clk`` and ``ring_rst_n`` on the west edge, and the scan pins are on the west edge.
-The bank routes to M6.
+The ring and scan pins are on M4 at the south end of the side edges, 8 M4 tracks
+(0.384 um) apart, starting 3.372 um above the bank's south edge.
+
+.. list-table:: Bank side edges, south to north
+   :header-rows: 1
+   :widths: 10 62 10 18
+
+   * - Edge
+     - Pins in order
+     - Pins
+     - Span (um)
+   * - West
+     - ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]`` to
+       ``ring_in_data[39]``, ``scan_enable``, ``scan_in[0]`` to ``scan_in[4]``,
+       ``scan_out[0]`` to ``scan_out[4]``
+     - 54
+     - 3.372 to 23.724
+   * - East
+     - ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[39]``
+     - 41
+     - 3.372 to 18.732
+
+The ring and the scan chains run from bank to bank, and in the north row from east to
+west, so every hop leaves one bank and enters the next. The top has no free horizontal
+layer over a bank, so a hop between pins high on the side edges would cross a bank. With
+the pins in the lowest 21 um of the edges, each hop turns into the strip or into the
+channel between the rows within a few microns and runs along it.
+
+The bank routes signals on M2 to M6 and its clock on M4 to M6.
 
 Top
 ~~~
 
 The banks stand in two rows of four, all in orientation R0 so that every bank's port pins
 face south: banks 0 to 3 form the south row and banks 4 to 7 the north row, west to east.
-The channels between banks are 12 um wide at most. The core is about 530 um by 330 um,
-about 1:1.6.
+The top's logic stands in a strip along the south edge, under the banks. The script sizes
+the die from the bank's outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 53 25
 
    * - Item
-     - First estimate
-   * - Width
-     - 4 banks x 118 um + 3 channels x 12 um = 508 um, with margins about 530 um
-   * - Height
-     - 60 um strip + 2 banks x 118 um + 12 um channel = 308 um, with margins about
-       330 um
-   * - Bank column pitch
-     - 130 um
+     - Derivation
+     - Value
+   * - Column pitch
+     - Bank width 125.712 um and the 12 um channel limit, rounded down to 0.432 um
+     - 137.376 um
+   * - Channel between columns
+     - Column pitch less the bank width
+     - 11.664 um
+   * - Row pitch
+     - Bank height 144.720 um and 12 um, rounded down to 2.16 um
+     - 155.520 um
+   * - Channel between rows
+     - Row pitch less the bank height
+     - 10.800 um
    * - South strip
-     - about 60 um tall, for the top's 15,000 cells, of which about 2,300 are
-       boundary hold buffers, and the bus fan-in
+     - The first estimate of about 60 um, as a multiple of 2.16 um
+     - 60.48 um
+   * - Margins
+     - South and north 2.16 um, west and east 4.32 um
+     -
+   * - Core
+     - Width of 3 column pitches and a bank, height of the strip, a row pitch and a
+       bank
+     - 537.840 x 360.720 um
+   * - Die
+     - The core and the margins
+     - 546.48 x 365.04 um, 1:1.50
 
-The top places the launch, capture and credit logic of each column in the strip under
-that column, and the merge and output registers under the pins that they drive. The
-north row's buses run south on M7 straight over the bank below them, which routes only to
-M6. They take 288 of the 1,843 M7 tracks over a bank (118 um at a pitch of 0.064 um) and
-drop to the north bank's M5 pins in the channel between the rows. The top routes signals
-to M7. All five wide interfaces leave the south edge in the transport engine's pin order
-(*Integration notes*, section "Pin order"). The ring and scan ports sit on the west edge,
-and the ring runs from the top's node through banks 0, 1, 2, 3, 7, 6, 5 and 4 and back
-west through the channels.
+Bank origins stand on a 0.432 um grid in x and a 2.16 um grid in y, which keeps the
+banks' M4 and M5 pins on the top's tracks and their edges on sites and rows.
+
+The die is 1:1.50, not the specification's about 1:1.6. The bank came out 144.72 um tall
+instead of the first estimate of 118 um, and two banks, the strip and the channel between
+the rows set the die's height. Four banks and three channels of at most 12 um already fix
+the width, so a die of 1:1.6 would only add about 38 um of empty margin.
+
+The strip holds the launch, capture and credit logic of each column under that column,
+the merge and output registers under the pins that they drive, and the horizontal buses.
+About 340 wires cross each column boundary in the strip, which take about 18 um of M2, M4
+and M6 at a third of their tracks. At 60.48 um the strip's registers stand at about half
+the density of the banks. Soft placement blockages cover the channels between the
+columns and the channel between the rows, so that the placer keeps the top's registers in
+the strip. Without them the north row's launch and capture registers were pulled into
+the channels, and their wires then jogged on M2 to M6 over the south row, where the
+banks leave no tracks. Repair buffers may still stand in the channels.
+
+The west and east margins are 4.32 um, because the ring input and scan nets of banks 0
+and 4 and the ring output nets of banks 3 and 7 (41 to 54 nets at each edge) run along
+the die's side edges, which 2.16 um does not hold.
+
+The top routes signals on M2 to M7 and its clock on M4 to M7. The north row's buses run
+south on M7 straight over the bank below them, which routes only to M6. They take 288 of
+the 1,964 M7 tracks over a bank (125.712 um at a pitch of 0.064 um) and drop to the north
+bank's M5 pins in the channel between the rows. The top's global route runs up to M8 with
+zero capacity on M8, because the global router treats the top routing layer over a block
+that is obstructed up to the layer below as blocked, and without M8 it would leave the
+north row's buses no M7 over the south row.
+
+All five wide interfaces leave the south edge in the transport engine's pin order, on M5
+(*Integration notes*, section "Pin order"). ``clk`` and ``rst_n`` enter in the channel
+between columns 1 and 2, where the clock trunk starts. The ring and scan ports are on
+M6 on the west edge of the strip only, because the margin beside bank 0 carries the nets
+to the west pins of banks 0 and 4, and nothing there can turn east over the banks. The
+ring runs from the top's node through banks 0, 1, 2, 3, 7, 6, 5 and 4 and back west
+through the channels.
+
+The top registers the core reset and the ring reset once for each bank, and synthesis
+keeps these 16 flip-flops apart. Merged into one flip-flop for each domain, as synthesis
+otherwise does with flip-flops of equal inputs, each reset drove all eight banks from one
+place through a buffer tree that crossed a bank. With its own registers, each column's
+resets can stand in the strip under it.
+
+The top synthesizes to 20,604 cells, 8,837 of them flip-flops, above the first estimate
+of 15,000. Most of the difference is the eight answer FIFOs of 8 entries of 102 bits
+(6,528 flip-flops) and their read multiplexers. The placed top has 27,381 cells, of which
+9,696 are taps. The block then has 8 x 23,358 + 20,604 = 207,468 synthesized cells,
+against the specification's about 207,000.
 
 Clock tree
 ~~~~~~~~~~
@@ -791,11 +956,13 @@ needs several hundred V6 and V7 cuts a rail.
 
 For the analysis each ``fakeram_256x64`` takes 4 mW, each ``fakeram7_256x34`` 2.5 mW and
 each watermark macro 3 mW, all estimates. A bank's macros alone draw 29 mW, about
-2.1 W/mm\ :sup:`2`, and with its cells about 2.4 W/mm\ :sup:`2`. The static IR drop stays
-within 2.5% per rail, split between the levels because their drops add: 0.5% inside a
-bank and 2.0% in the top grid, whose share includes the M8 to M6 via stacks. At that
-density the top closes only with bumps no more than 45 um apart on each rail and feed
-points on the straps under each bump pad. That bump plan is an assumption of the package
+1.7 W/mm\ :sup:`2` over the bank's 121.392 um by 140.400 um core, and with its cells
+about 1.9 W/mm\ :sup:`2`. The static IR drop stays within 2.5% per rail, split between
+the levels because their drops add: 0.5% inside a bank and 2.0% in the top grid, whose
+share includes the M8 to M6 via stacks. At the 2.4 W/mm\ :sup:`2` of the first
+estimate's 118 um core, the top closes only with bumps no more than 45 um apart on each
+rail and feed points on the straps under each bump pad, so the same plan keeps a margin
+at the bank's present size. That bump plan is an assumption of the package
 (*Integration notes*, section "Package").
 
 Protocol models
@@ -833,8 +1000,8 @@ answers) and deadlock (from every state the block drains with every atomic answe
      - 7,530,004
      - 162 s
 
-The times were measured with 4 threads on a shared machine, so expect them to vary. Each
-search takes about a minute, and the rest goes into the deadlock check.
+The times were measured with 4 threads on a machine busy with other jobs, so expect them
+to vary. Each search takes about a minute, and the rest goes into the deadlock check.
 
 What the models leave out limits what they prove.
 

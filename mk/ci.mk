@@ -3,8 +3,8 @@
 CI_OUT := build/ci
 CI_JOBS := 2
 
-# Add the mutants to the bench steps (CI_MUTANTS=1) once the bench passes
-CI_MUTANTS ?= 0
+# Run the mutants with the bench (CI_MUTANTS=0 leaves them out while working)
+CI_MUTANTS ?= 1
 ci_comma := ,
 CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
 
