@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_OUT := build/ci
-CI_JOBS := 2
+CI_JOBS := 12
 
 # Run the mutants with the bench (CI_MUTANTS=0 leaves them out while working)
 CI_MUTANTS ?= 1

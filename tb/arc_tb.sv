@@ -266,6 +266,31 @@ module arc_tb;
     ack_queue.push_back(item);
   endfunction
 
+  // Queue a request or an acknowledgment in the order of its time, for schedules built out of order
+  function automatic logic [11:0] request_sorted(logic [9:0] source, logic [23:0] psn, logic [1:0] opcode, longint not_before);
+    request_item_t item;
+    int place;
+    void'(request(source, psn, opcode, not_before));
+    item = request_queue.pop_back();
+    place = request_queue.size();
+    while (place > (request_valid ? 1 : 0) && request_queue[place - 1].not_before > not_before)
+      place--;
+    request_queue.insert(place, item);
+    return item.word.context_id;
+  endfunction
+
+  function automatic void acknowledge_sorted(logic [9:0] source, logic [23:0] psn, longint not_before);
+    ack_item_t item;
+    int place;
+    item.word.source = source;
+    item.word.psn = psn;
+    item.not_before = not_before;
+    place = ack_queue.size();
+    while (place > (ack_valid ? 1 : 0) && ack_queue[place - 1].not_before > not_before)
+      place--;
+    ack_queue.insert(place, item);
+  endfunction
+
   function automatic logic [63:0] random_result();
     return {$urandom(), $urandom()};
   endfunction
@@ -724,6 +749,7 @@ module arc_tb;
   // Register ring: one frame at a time
   bit          ring_go = 0;
   bit          ring_stray = 0;
+  ring_frame_t ring_stray_frame = '{write: 1'b0, target: 4'd0, address: 3'(TOP_IDENTIFICATION), data: 32'd0};
   bit          ring_busy = 0;
   bit          ring_done = 0;
   bit          ring_lost = 0;
@@ -775,7 +801,7 @@ module arc_tb;
     if (ring_stray) begin
       ring_stray = 0;
       ring_in_valid <= 1;
-      ring_in_data <= {1'b0, 4'd0, 3'(TOP_IDENTIFICATION), 32'd0};
+      ring_in_data <= ring_stray_frame;
     end
     else if (ring_go) begin
       assert (!ring_busy)
@@ -1093,6 +1119,8 @@ module arc_tb;
     wait_quiet();
 
     // Requests of the banks go two cycles apart, each with its own insert or acknowledgment d cycles later
+    free_entry_pairs();
+
     $display("hazards: an insert meeting its duplicate");
     for (int d = -3; d <= 3; d++) begin
       logic [9:0] source;
@@ -1173,6 +1201,41 @@ module arc_tb;
         end
       end
     end
+  endtask
+
+  // Leave exactly two free entries, i and i + 1, in every in-flight table, for each i, so that they lie on either side of
+  // each node of the free-entry search in turn, and take both with back-to-back misses
+  task automatic free_entry_pairs();
+    logic [9:0]  holder_source[BANKS][INFLIGHT_DEPTH];
+    logic [23:0] holder_psn[BANKS][INFLIGHT_DEPTH];
+    logic [11:0] contexts[BANKS][2];
+    longint start;
+    $display("hazards: two free entries on either side of each node of the free-entry search");
+    atomic_unit_on = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < INFLIGHT_DEPTH; k++) begin
+        holder_source[b][k] = 10'(8 * (64 + k) + b);
+        holder_psn[b][k] = 24'h000600;
+        void'(request(holder_source[b][k], holder_psn[b][k]));
+      end
+    wait_quiet();
+    for (int i = 0; i < INFLIGHT_DEPTH - 1; i++) begin
+      start = cycle + 8;
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 2; k++) begin
+          send_insert(holder_source[b][i + k], holder_psn[b][i + k], 6'(i + k), 64'(i + k), start + 2 * b + k);
+          holder_psn[b][i + k] = holder_psn[b][i + k] + 24'd2;
+          contexts[b][k] = request_sorted(holder_source[b][i + k], holder_psn[b][i + k], OP_FETCH_ADD, start + 2 * b + k + 4);
+        end
+      wait_quiet();
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 2; k++)
+          expect_answer(contexts[b][k], EXECUTE, $sformatf("bank %0d: miss %0d of two into the free entries %0d and %0d", b, k, i, i + 1));
+    end
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < INFLIGHT_DEPTH; k++)
+        send_insert(holder_source[b][k], holder_psn[b][k], 6'(k), 64'(k));
+    wait_quiet();
   endtask
 
   // DR-1: a full, acknowledged set is scrubbed before the watermark leaves it half the space behind
@@ -1379,18 +1442,126 @@ module arc_tb;
     context_id = request(source, 24'h3FFFE6);
     expect_answer(context_id, EXECUTE, "PSN above the watermark after a large step across the wrap");
     wait_quiet();
+    fence_approach();
+    stale_every_bit();
+  endtask
+
+  // Compare a PSN with a watermark that first differs from it at bit i, for every i and both ways round, with the
+  // watermark read from the memory (acknowledgment taken at r - 4) and taken from the bank input register (at r + 2)
+  task automatic stale_every_bit();
+    longint start;
+    $display("ack_rule: a PSN just after and just at or below the watermark, for every bit, in every bank");
+    atomic_unit_on = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [23:0] base;
+      int ack_offset;
+      base = (phase < 2) ? 24'h000000 : 24'h800000;
+      ack_offset = (phase < 2) ? 2 : -4;
+      start = cycle + 12;
+      for (int i = 0; i < 23; i++)
+        for (int b = 0; b < BANKS; b++) begin
+          logic [9:0] source;
+          longint t;
+          source = 10'(8 * (96 + i) + b);
+          t = start + 8 * i + b;
+          // Phases 0 and 2: the PSN is just after the watermark and executes; phases 1 and 3: it is STALE
+          if (phase % 2 == 0) begin
+            void'(request_sorted(source, base + (24'd1 << i), OP_FETCH_ADD, t + 4));
+            acknowledge_sorted(source, base, t + 4 + ack_offset);
+          end
+          else begin
+            void'(request_sorted(source, base, OP_FETCH_ADD, t + 4));
+            acknowledge_sorted(source, base + (24'd1 << i), t + 4 + ack_offset);
+          end
+        end
+      wait_quiet();
+      if (phase % 2 == 0) begin
+        for (int i = 0; i < 23; i++)
+          for (int b = 0; b < BANKS; b++)
+            send_insert(10'(8 * (96 + i) + b), base + (24'd1 << i), 6'(i), 64'(i));
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // Move the watermark up to a fence one bit at a time: W = F - 2^j differs from the fence PSN F first at bit j, so the
+  // fence stays active until the acknowledgment of F itself. One source of each bank reads the watermark from the
+  // memory, the other takes the acknowledgment in the bank input register during its way selection (taken at r + 2).
+  task automatic fence_approach();
+    logic [23:0] fence[BANKS];
+    logic [11:0] read_path[BANKS];
+    logic [11:0] bypass_path[BANKS];
+    longint start;
+    $display("ack_rule: the watermark approaches a fence one bit at a time, in every bank");
+    atomic_unit_on = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      fence[b] = (b % 2 == 1) ? 24'hFFFFFF : 24'h7FFFFF;
+      for (int path = 0; path < 2; path++)
+        for (int k = 4; k >= 1; k--)
+          void'(request(10'(8 * (60 + path) + b), fence[b] - 24'(2 * k)));
+    end
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      read_path[b] = request(10'(8 * 60 + b), fence[b]);
+      bypass_path[b] = request(10'(8 * 61 + b), fence[b]);
+    end
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      expect_answer(read_path[b], RETRY, $sformatf("bank %0d: PSN for a full set sets the fence", b));
+      expect_answer(bypass_path[b], RETRY, $sformatf("bank %0d: PSN for a full set sets the fence", b));
+    end
+
+    // The last step acknowledges the fence PSN itself, which clears the fence
+    for (int j = 22; j >= -1; j--) begin
+      logic [23:0] watermark[BANKS];
+      for (int b = 0; b < BANKS; b++) begin
+        watermark[b] = (j < 0) ? fence[b] : fence[b] - (24'd1 << j);
+        acknowledge(10'(8 * 60 + b), watermark[b]);
+      end
+      start = cycle + 16;
+      for (int b = 0; b < BANKS; b++) begin
+        bypass_path[b] = request(10'(8 * 61 + b), fence[b] + 24'd1, OP_FETCH_ADD, start + 2 * b);
+        acknowledge(10'(8 * 61 + b), watermark[b], start + 2 * b + 2);
+      end
+      for (int b = 0; b < BANKS; b++)
+        read_path[b] = request(10'(8 * 60 + b), fence[b] + 24'd1, OP_FETCH_ADD, start + 40 + 2 * b);
+      wait_quiet();
+      for (int b = 0; b < BANKS; b++) begin
+        expect_answer(read_path[b], (j < 0) ? EXECUTE : RETRY,
+                      $sformatf("bank %0d: PSN after a fence, watermark %06h", b, watermark[b]));
+        expect_answer(bypass_path[b], (j < 0) ? EXECUTE : RETRY,
+                      $sformatf("bank %0d: PSN after a fence, acknowledgment %06h taken at r + 2", b, watermark[b]));
+      end
+    end
   endtask
 
   // A withheld insert: the entry turns overdue but is never completed by the bank
+  // Reserve every other entry of every bank with back-to-back misses, and hold it until its insert is sent
+  task automatic hold_every_entry(logic [23:0] psn, int withheld_bank);
+    atomic_unit_on = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < INFLIGHT_DEPTH - (b == withheld_bank ? 1 : 0); k++)
+        void'(request(10'(8 * (40 + k) + b), psn));
+    wait_quiet();
+  endtask
+
+  task automatic complete_every_entry(logic [23:0] psn, int withheld_bank);
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < INFLIGHT_DEPTH - (b == withheld_bank ? 1 : 0); k++)
+        send_insert(10'(8 * (40 + k) + b), psn, 6'(k), {psn, 8'(b), 32'(k)});
+  endtask
+
   task automatic test_withheld_insert();
     logic [9:0] source;
     logic [23:0] psn;
     logic [11:0] context_id;
     longint executed_at;
+    longint first_life_at;
+    longint second_life_at;
     int bank;
     $display("withheld_insert: execute and withhold the insert");
     model.strict = 1;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 16000;
     source = 10'd150;
     psn = 24'h00ABCD;
     bank = bank_of(source);
@@ -1401,41 +1572,58 @@ module arc_tb;
     expect_answer(context_id, EXECUTE, "withheld atomic");
     executed_at = cycle;
     wait_quiet();
-    while (cycle < executed_at + 3000)
+
+    // An age that a reservation fails to clear would carry over into the second life and turn the entry overdue early
+    $display("withheld_insert: every other entry of every bank held for 2,100 cycles, then completed");
+    hold_every_entry(24'h002000, bank);
+    first_life_at = cycle;
+    while (cycle < first_life_at + 2100)
       @(negedge clk);
+    complete_every_entry(24'h002000, bank);
+    wait_quiet();
     check_bank_counter(bank, BANK_OVERDUE, "overdue");
     context_id = request(source, psn);
     expect_answer(context_id, IN_PROGRESS, "duplicate of a young withheld atomic");
     wait_quiet();
-    while (cycle < executed_at + OVERDUE_LATEST + 200)
+
+    $display("withheld_insert: every entry of every bank held past the overdue age");
+    hold_every_entry(24'h002002, bank);
+    second_life_at = cycle;
+    while (cycle < second_life_at + 3000)
+      @(negedge clk);
+    for (int b = 0; b < BANKS; b++)
+      check_bank_counter(b, BANK_OVERDUE, "overdue");
+    while (cycle < second_life_at + OVERDUE_LATEST + 200)
       @(negedge clk);
 
     $display("withheld_insert: overdue, duplicates still in progress");
     check_bank_counter(bank, BANK_OVERDUE, "overdue");
-    ring_expect(ring_target_of_bank(bank), BANK_OVERDUE, 32'd1, "overdue counter after the age limit");
     for (int b = 0; b < BANKS; b++)
-      if (b != bank)
-        ring_expect(ring_target_of_bank(b), BANK_OVERDUE, 32'd0, "overdue counter of another bank");
+      ring_expect(ring_target_of_bank(b), BANK_OVERDUE, 32'(INFLIGHT_DEPTH), "overdue counter after the age limit");
     context_id = request(source, psn);
     expect_answer(context_id, IN_PROGRESS, "duplicate of an overdue atomic");
     wait_quiet();
 
-    $display("withheld_insert: the late insert completes the entry");
+    $display("withheld_insert: the late inserts complete the entries");
     if (!withheld_insert_valid)
       fail("atomic unit did not hold the insert back");
     send_insert(withheld_insert.source, withheld_insert.psn, withheld_insert.status, withheld_insert.result);
+    complete_every_entry(24'h002002, bank);
     wait_quiet();
     context_id = request(source, psn);
     expect_replay(context_id, withheld_insert.status, withheld_insert.result, "duplicate after the late insert");
     wait_quiet();
-    ring_expect(ring_target_of_bank(bank), BANK_DROPPED_INSERTS, 32'd0, "dropped-insert counter after the late insert");
-    ring_expect(ring_target_of_bank(bank), BANK_OVERDUE, 32'd1, "overdue counter after completion");
+    for (int b = 0; b < BANKS; b++) begin
+      ring_expect(ring_target_of_bank(b), BANK_DROPPED_INSERTS, 32'd0, "dropped-insert counter after the late inserts");
+      ring_expect(ring_target_of_bank(b), BANK_OVERDUE, 32'(INFLIGHT_DEPTH), "overdue counter after completion");
+    end
 
     $display("withheld_insert: an insert that matches nothing is dropped");
     send_insert(source, psn + 24'd2, 6'h3F, 64'hFFFF0000FFFF0000);
     send_insert(source, psn, 6'h3E, 64'h1111222233334444);
     wait_quiet();
     ring_expect(ring_target_of_bank(bank), BANK_DROPPED_INSERTS, 32'd2, "dropped-insert counter");
+    atomic_unit_on = 1;
     context_id = request(source, psn + 24'd2);
     expect_answer(context_id, EXECUTE, "PSN of a dropped insert");
     context_id = request(source, psn);
@@ -1459,7 +1647,7 @@ module arc_tb;
     logic [11:0] fenced[3];
     logic [11:0] contexts[INFLIGHT_DEPTH];
     int bank;
-    watchdog_cycles = 26000;
+    watchdog_cycles = 34000;
     $display("retry_full: RETRY on a full set");
     model.strict = 1;
     set_scrub_all(0);
@@ -1528,28 +1716,82 @@ module arc_tb;
     ring_expect(ring_target_of_bank(bank), BANK_ALLOCATION_FAILS, 32'd2, "allocation-fail counter at the end");
     check_bank_counters(bank);
     check_top_counters();
-    fence_every_source(0);
-    fence_every_source(1);
+    for (int round = 0; round < 3; round++)
+      fence_every_source(round);
   endtask
 
   // Fill every in-flight table, refuse one PSN of every other source, then let each refused PSN through
   logic [23:0] fence_psn[SOURCES];
 
-  // The second round refuses the complement of the first round's PSN, so that every fence bit is seen at 0 and at 1
-  task automatic fence_every_source(bit complement);
-    $display("retry_full: a fence in every source, with every in-flight table full");
+  // Fill rows, refused rows and PSNs of each round: every fence row is refused at least once with its first PSN and once
+  // with its complement, so that every fence bit is seen at 0 and at 1, and every row fills the in-flight tables once
+  function automatic int fill_row_first(int round);
+    case (round)
+      0: return 96;
+      1: return 0;
+      default: return 32;
+    endcase
+  endfunction
+
+  function automatic bit refused_in_round(int round, int h);
+    case (round)
+      0: return h < 96;
+      1: return h >= 32;
+      default: return h < 32 || h >= 96;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] refused_psn(int round, int source);
+    int h;
+    h = source / 8;
+    if (round == 1 || (round == 2 && h < 32))
+      return ~fence_psn[source];
+    return fence_psn[source];
+  endfunction
+
+  // The acknowledged row of each round takes a STALE lookup while its bank's table is full
+  localparam logic [23:0] STALE_WATERMARK = 24'h7F0000;
+
+  function automatic bit stale_row(int h);
+    return h == 127 || h == 31 || h == 63;
+  endfunction
+
+  function automatic logic [23:0] fill_psn(int round, int source);
+    if (stale_row(source / 8))
+      return STALE_WATERMARK + 24'h000200;
+    return 24'h00A000 + 24'(round) * 24'h001000;
+  endfunction
+
+  task automatic fence_every_source(int round);
+    int first;
+    first = fill_row_first(round);
+    $display("retry_full: round %0d, a fence in every refused source, with every in-flight table full", round);
     model.strict = 0;
     atomic_unit_on = 0;
-    for (int h = 128 - INFLIGHT_DEPTH; h < 128; h++)
-      for (int b = 0; b < BANKS; b++)
-        void'(request(10'(8 * h + b), complement ? 24'h00B000 : 24'h00A000));
+    if (round == 0)
+      for (int source = 0; source < SOURCES; source++)
+        fence_psn[source] = stale_row(source / 8) ? 24'h7FF800 + 24'(source % 8) : 24'($urandom());
+
+    // Acknowledge the row that takes the STALE lookup, behind every PSN that it is sent
+    for (int b = 0; b < BANKS; b++)
+      acknowledge(10'(8 * (first + INFLIGHT_DEPTH - 1) + b), STALE_WATERMARK);
     wait_quiet();
-    for (int h = 0; h < 128 - INFLIGHT_DEPTH; h++)
-      for (int b = 0; b < BANKS; b++) begin
-        fence_psn[8 * h + b] = complement ? ~fence_psn[8 * h + b] : 24'($urandom());
-        void'(request(10'(8 * h + b), fence_psn[8 * h + b]));
-        void'(request(10'(8 * h + b), fence_psn[8 * h + b] + 24'd1));
-      end
+
+    // Fill each table with back-to-back misses, so that each entry is reserved right behind the one below it
+    for (int b = 0; b < BANKS; b++)
+      for (int h = first; h < first + INFLIGHT_DEPTH; h++)
+        void'(request(10'(8 * h + b), fill_psn(round, 8 * h + b)));
+    wait_quiet();
+
+    // A STALE lookup finds no free entry, and must not count as an allocation fail
+    for (int b = 0; b < BANKS; b++)
+      void'(request(10'(8 * (first + INFLIGHT_DEPTH - 1) + b), STALE_WATERMARK - 24'h000010));
+    for (int h = 0; h < 128; h++)
+      for (int b = 0; b < BANKS; b++)
+        if (refused_in_round(round, h)) begin
+          void'(request(10'(8 * h + b), refused_psn(round, 8 * h + b)));
+          void'(request(10'(8 * h + b), refused_psn(round, 8 * h + b) + 24'd1));
+        end
     wait_quiet(6000);
 
     // Fenced RETRYs are not counted, so every bank has one allocation fail for each refused source
@@ -1557,23 +1799,25 @@ module arc_tb;
       check_bank_counter(b, BANK_ALLOCATION_FAILS, "allocation-fail");
 
     $display("retry_full: free the tables, then each refused PSN executes ahead of the next");
-    for (int h = 128 - INFLIGHT_DEPTH; h < 128; h++)
+    for (int h = first; h < first + INFLIGHT_DEPTH; h++)
       for (int b = 0; b < BANKS; b++)
-        send_insert(10'(8 * h + b), complement ? 24'h00B000 : 24'h00A000, 6'(h), {32'(h), 32'(b)});
+        send_insert(10'(8 * h + b), fill_psn(round, 8 * h + b), 6'(h), {32'(h), 32'(b)});
     wait_quiet();
     atomic_unit_on = 1;
-    for (int h = 0; h < 128 - INFLIGHT_DEPTH; h++)
-      for (int b = 0; b < BANKS; b++) begin
-        void'(request(10'(8 * h + b), fence_psn[8 * h + b] + 24'd1));
-        void'(request(10'(8 * h + b), fence_psn[8 * h + b]));
-        void'(request(10'(8 * h + b), fence_psn[8 * h + b] + 24'd1));
-      end
+    for (int h = 0; h < 128; h++)
+      for (int b = 0; b < BANKS; b++)
+        if (refused_in_round(round, h)) begin
+          void'(request(10'(8 * h + b), refused_psn(round, 8 * h + b) + 24'd1));
+          void'(request(10'(8 * h + b), refused_psn(round, 8 * h + b)));
+          void'(request(10'(8 * h + b), refused_psn(round, 8 * h + b) + 24'd1));
+        end
     wait_quiet(8000);
 
     $display("retry_full: replay every stored result");
-    for (int h = 0; h < 128 - INFLIGHT_DEPTH; h++)
+    for (int h = 0; h < 128; h++)
       for (int b = 0; b < BANKS; b++)
-        void'(request(10'(8 * h + b), fence_psn[8 * h + b]));
+        if (refused_in_round(round, h))
+          void'(request(10'(8 * h + b), refused_psn(round, 8 * h + b)));
     wait_quiet(6000);
     $display("retry_full: EXECUTE %0d RETRY %0d IN_PROGRESS %0d STALE %0d REPLAY %0d", kind_count[EXECUTE], kind_count[RETRY],
              kind_count[IN_PROGRESS], kind_count[STALE], kind_count[REPLAY]);
@@ -1728,10 +1972,57 @@ module arc_tb;
     ring_expect(ring_target_of_bank(3), BANK_STATUS, 32'd0, "state_lost after a write of 1");
     ring_expect(ring_target_of_bank(2), BANK_STATUS, 32'd1, "state_lost of another bank");
     ring_access(0, 12, 5, 32'h12345678, value);
+    ring_reset_edges_exact();
     stop_workload();
     wait_quiet();
     check_bank_counters(3);
     check_top_counters();
+  endtask
+
+  // Drop a frame that reaches the last node at the second edge of a ring reset, and ignore a frame offered two edges
+  // after the release
+  task automatic ring_reset_edges_exact();
+    $display("ring_reset: a frame at the last node as the reset falls, and a frame two edges after the release");
+    ring_write(ring_target_of_bank(6), BANK_CONTROL, 32'd200);
+    ring_expect(ring_target_of_bank(6), BANK_CONTROL, 32'd200, "scrub interval written before the second ring reset");
+    model.set_scrub(6, 200, cycle);
+
+    // Send a frame that no node answers, so that it passes every node without waiting
+    @(negedge ring_clk);
+    ring_sent = '{write: 1'b0, target: 4'd12, address: 3'd2, data: 32'h0BADF00D};
+    ring_done = 0;
+    ring_lost = 0;
+    ring_go = 1;
+
+    // Drop the reset after edge e0 + 6, where e0 is the edge at which the top node takes the frame
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    repeat (6)
+      @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 0;
+    repeat (5)
+      @(posedge ring_clk);
+    if (!ring_done || !ring_lost)
+      fail("a frame that reached the last node at the second edge of the ring reset came back");
+    ring_done = 0;
+
+    // Release, and offer a write at edge k + 2, which the reset must still ignore
+    #(1.0);
+    ring_rst_n = 1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_stray_frame = '{write: 1'b1, target: 4'(ring_target_of_bank(6)), address: 3'(BANK_CONTROL), data: 32'd291};
+    ring_stray = 1;
+    model.ring_reset(cycle);
+
+    // Send a frame at k + 5, which must be taken
+    repeat (3)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_expect(0, TOP_IDENTIFICATION, TOP_IDENTIFIER, "identification at k + 5 after the second ring reset");
+    for (int b = 0; b < BANKS; b++)
+      ring_expect(ring_target_of_bank(b), BANK_CONTROL, 32'(SCRUB_DEFAULT), "scrub interval after the second ring reset");
   endtask
 
   // CLOSE with and without outstanding inserts
@@ -1791,6 +2082,39 @@ module arc_tb;
     expect_answer(context_id, EXECUTE, "PSN stored before the close");
     wait_quiet();
 
+    // A duplicate that matches an in-flight entry right after a close must not bring back the last insert of the bank
+    $display("close: a duplicate in progress after a close, in every bank");
+    atomic_unit_on = 0;
+    for (int b = 0; b < BANKS; b++)
+      void'(request(10'(8 * 72 + b), 24'h000800));
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++)
+      send_insert(10'(8 * 72 + b), 24'h000800, 6'h11, 64'h0800 + 64'(b));
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++)
+      void'(request(10'(8 * 72 + b), 24'h000801, OP_CLOSE));
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++)
+      void'(request(10'(8 * 73 + b), 24'h000900));
+    wait_quiet();
+    begin
+      logic [11:0] duplicates[BANKS];
+      logic [11:0] closed[BANKS];
+      for (int b = 0; b < BANKS; b++)
+        duplicates[b] = request(10'(8 * 73 + b), 24'h000900);
+      wait_quiet();
+      atomic_unit_on = 1;
+      for (int b = 0; b < BANKS; b++)
+        closed[b] = request(10'(8 * 72 + b), 24'h000800);
+      for (int b = 0; b < BANKS; b++) begin
+        expect_answer(duplicates[b], IN_PROGRESS, $sformatf("bank %0d: duplicate of an atomic in flight after a close", b));
+        expect_answer(closed[b], EXECUTE, $sformatf("bank %0d: PSN stored before the close, after a duplicate in progress", b));
+      end
+    end
+    for (int b = 0; b < BANKS; b++)
+      send_insert(10'(8 * 73 + b), 24'h000900, 6'h12, 64'h0900 + 64'(b));
+    wait_quiet();
+
     $display("close: a close clears the fence");
     source = 10'd522;
     for (int k = 0; k < 4; k++)
@@ -1838,6 +2162,85 @@ module arc_tb;
       expect_answer(behind[3], EXECUTE, $sformatf("bank %0d: acknowledged PSN of the other parity behind a close", b));
       wait_quiet();
     end
+
+    // The lookup two behind a close reads the tables as the close writes them
+    $display("close: an acknowledged PSN two behind a close, in every bank");
+    for (int b = 0; b < BANKS; b++) begin
+      source = 10'(8 * 71 + b);
+      void'(request(source, 24'h000710));
+      void'(request(source, 24'h000712));
+      void'(request(source, 24'h000713));
+    end
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++)
+      acknowledge(10'(8 * 71 + b), 24'h000711);
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      logic [11:0] behind[4];
+      source = 10'(8 * 71 + b);
+      close = request(source, 24'h000714, OP_CLOSE);
+      behind[0] = request(source, 24'h000712);
+      behind[1] = request(source, 24'h000710);
+      behind[2] = request(source, 24'h000713);
+      behind[3] = request(source, 24'h000711);
+      expect_answer(close, EXECUTE, $sformatf("bank %0d: close of a source with an acknowledgment", b));
+      expect_answer(behind[0], EXECUTE, $sformatf("bank %0d: stored PSN right behind a close", b));
+      expect_answer(behind[1], EXECUTE, $sformatf("bank %0d: acknowledged PSN two behind a close", b));
+      expect_answer(behind[2], EXECUTE, $sformatf("bank %0d: stored PSN of the other parity three behind a close", b));
+      expect_answer(behind[3], EXECUTE, $sformatf("bank %0d: acknowledged PSN of the other parity four behind a close", b));
+      wait_quiet();
+    end
+    close_every_row();
+  endtask
+
+  // Every row of the valid and watermark-valid bits, one row after the other, in every bank at once. Each step below is
+  // the last of its kind in the bank until the check that follows it. In bank b, row r starts at T = start + 68 r + 5 b:
+  //   T       CLOSE, so that the set is empty
+  //   T + 4   miss on P, which reserves way 0 of the even set
+  //   T + 16  insert of P, the last insert of the bank until T + 54
+  //   T + 20  CLOSE, the last commit of the bank until the lookup at T + 38
+  //   T + 34  acknowledgment of W = P - 2, the last acknowledgment of the bank
+  //   T + 38  lookup of W: STALE
+  //   T + 42  CLOSE, which must clear the watermark-valid bit
+  //   T + 54  insert of W of the row before, into way 0 of an even set of the bank
+  //   T + 58  lookup of W: EXECUTE
+  //   T + 60  lookup of P: EXECUTE, since the closes removed P and no later insert may bring it back
+  task automatic close_every_row();
+    longint start;
+    $display("close: every row closed behind its own insert and acknowledgment, in every bank");
+    watchdog_cycles = 32000;
+    model.strict = 1;
+    atomic_unit_on = 0;
+    start = cycle + 20;
+    for (int h = 0; h <= 128; h++)
+      for (int b = 0; b < BANKS; b++) begin
+        longint t;
+        logic [9:0] source;
+        logic [9:0] previous;
+        logic [23:0] psn;
+        t = start + 68 * h + 5 * b;
+        source = 10'(8 * h + b);
+        previous = 10'(8 * (h - 1) + b);
+        psn = 24'h300000 + 24'(4 * h);
+        if (h < 128) begin
+          void'(request_sorted(source, psn + 24'd1, OP_CLOSE, t));
+          void'(request_sorted(source, psn, OP_FETCH_ADD, t + 4));
+          send_insert(source, psn, 6'h2C, {40'h5EED00, 24'(source)}, t + 16);
+          void'(request_sorted(source, psn + 24'd1, OP_CLOSE, t + 20));
+          acknowledge_sorted(source, psn - 24'd2, t + 34);
+          void'(request_sorted(source, psn - 24'd2, OP_FETCH_ADD, t + 38));
+          void'(request_sorted(source, psn + 24'd1, OP_CLOSE, t + 42));
+        end
+        if (h > 0) begin
+          send_insert(previous, psn - 24'd6, 6'h2D, {40'h5EED01, 24'(previous)}, t + 54);
+          send_insert(previous, psn - 24'd4, 6'h2E, {40'h5EED02, 24'(previous)}, t + 55);
+        end
+        if (h < 128) begin
+          void'(request_sorted(source, psn - 24'd2, OP_FETCH_ADD, t + 58));
+          void'(request_sorted(source, psn, OP_FETCH_ADD, t + 60));
+        end
+      end
+    wait_quiet(10000);
   endtask
 
   // Watermark-valid bit and valid bits of every source through an acknowledgment and a close
