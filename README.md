@@ -33,7 +33,8 @@ are not done, so nothing is signed off.
 | Top aspect | about 1:1.6 | 1:1.50 (546.48 x 365.04 um), open | run T3 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run T3 |
 | Trial global-route overflow | 0 | bank 0, top 222 (one net), open | runs B3, T3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 21 and 11, bank 27 and 11, open | signoff `mutants`, testbench of commit `aad5ebd` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, bank 30 and 18 | signoff `mutants`, testbench of commit `350f55a` |
+| Coverage | 90% of lines and branches | top 99.5% and 99.5%, bank 99.3% and 99.4% | signoff `coverage`, testbench of commit `350f55a` |
 | Static IR drop | 0.5% bank, 2.0% top | not run | |
 | Sign-off at both levels | SIGNOFF PASS | not run | |
 | RC correlation and margin figures | median 5%, 95th percentile 15% | not run (needs routed databases) | |
@@ -48,10 +49,17 @@ reference model (all twelve runs pass at both levels), the constraints of both
 modes, the flow from synthesis to placement at both levels with scan flops
 stitched by location, the bank's timing views, and CI.
 
-Open: the mutant score of the testbench; the top's last overflowing net and its
-aspect ratio; clock trees, routing, fill and GDS; the hand-off views; sign-off at
+Open: the top's last overflowing net and its aspect ratio; clock trees, routing, fill and GDS; the hand-off views; sign-off at
 both levels; flat timing, the scan shift simulation and the four-state reset
-simulation; the RC correlation and the margin check; coverage.
+simulation; the RC correlation and the margin check; coverage in CI, which the
+specification asks for from RTL freeze on.
+
+Known weaknesses: the twelve bench runs take about 34 s of the 40 s that signoff
+allows them, so a slower machine may cross the limit; one line group of the ring
+node (a counter read already waiting when a core reset begins) is never reached;
+the fence keeps the order of refused atomics only if the transport offers them
+again in PSN order, which the interface states as a port rule and the Murphi
+models check at two PSNs only.
 
 ## Tools
 
