@@ -1289,7 +1289,41 @@ module arc_tb;
     for (int k = 0; k < 4; k++)
       expect_answer(contexts[k], EXECUTE, $sformatf("PSN %06h equal to an old tag", base + 24'(2 * k)));
     wait_quiet();
+    late_insert_sweep();
     set_scrub_all(SCRUB_DEFAULT);
+  endtask
+
+  // M-2: an insert that lands already acknowledged is removed by the next sweep, before the watermark leaves it half the
+  // PSN space behind. The watermark moves in steps below 2^22, one sweep apart.
+  task automatic late_insert_sweep();
+    logic [9:0] source;
+    logic [23:0] psn;
+    logic [11:0] context_id;
+    int sweep;
+    $display("wrap_scrub: a late insert of an acknowledged PSN, then a sweep at the shortest interval");
+    source = 10'd485;
+    psn = 24'h000100;
+    sweep = 257 * 2;
+    ring_write(ring_target_of_bank(5), BANK_CONTROL, 32'd2);
+    model.set_scrub(5, 2, cycle);
+    atomic_unit_on = 0;
+    context_id = request(source, psn);
+    expect_answer(context_id, EXECUTE, "atomic whose insert comes after its acknowledgment");
+    acknowledge(source, psn + 24'h3FFFFF);
+    wait_quiet();
+    send_insert(source, psn, 6'h2A, 64'h0000_5A5A_0000_0485);
+    wait_quiet();
+    wait_cycles(sweep);
+
+    // Move the watermark past half the PSN space from the stored PSN
+    acknowledge(source, psn + 24'h7FFFFE);
+    wait_cycles(sweep);
+    acknowledge(source, psn + 24'hBFFFFD);
+    wait_quiet();
+    atomic_unit_on = 1;
+    context_id = request(source, psn);
+    expect_answer(context_id, EXECUTE, "PSN of the late insert once the watermark is half the space past it");
+    wait_quiet();
   endtask
 
   // A burst of inserts into one bank while the scrub takes every issue slot, so insert_ready must fall and stay low
@@ -1718,6 +1752,46 @@ module arc_tb;
     check_top_counters();
     for (int round = 0; round < 3; round++)
       fence_every_source(round);
+    fence_moves_back(bank);
+  endtask
+
+  // M-1: PSN n+1 of a source is refused ahead of n, so the fence must move back to n and let n execute first
+  task automatic fence_moves_back(int bank);
+    logic [9:0] source;
+    logic [23:0] psn;
+    logic [11:0] contexts[INFLIGHT_DEPTH + 1];
+    logic [11:0] earlier;
+    logic [11:0] later;
+    $display("retry_full: PSN n+1 refused ahead of n on a full in-flight table");
+    model.strict = 1;
+    atomic_unit_on = 0;
+    source = 10'(8 * 100 + bank);
+    psn = 24'h006000;
+
+    // Offer one atomic more than the table holds, since the rounds may leave an entry held
+    for (int k = 0; k <= INFLIGHT_DEPTH; k++)
+      contexts[k] = request(10'(8 * (64 + k) + bank), 24'h005001);
+    wait_quiet();
+    expect_answer(contexts[INFLIGHT_DEPTH], RETRY, "atomic beyond the in-flight table");
+    later = request(source, psn + 24'd1);
+    expect_answer(later, RETRY, "PSN n+1 for a full in-flight table");
+    earlier = request(source, psn);
+    expect_answer(earlier, RETRY, "PSN n after n+1 was refused");
+    wait_quiet();
+
+    // Free the table, then n+1 stays fenced until n executes
+    for (int k = 0; k <= INFLIGHT_DEPTH; k++)
+      if (answer_of_context[contexts[k]].kind == EXECUTE)
+        send_insert(10'(8 * (64 + k) + bank), 24'h005001, 6'(k), 64'(k));
+    wait_quiet();
+    later = request(source, psn + 24'd1);
+    expect_answer(later, RETRY, "PSN n+1 behind the fence moved back to n");
+    atomic_unit_on = 1;
+    earlier = request(source, psn);
+    expect_answer(earlier, EXECUTE, "PSN n once the table is free");
+    later = request(source, psn + 24'd1);
+    expect_answer(later, EXECUTE, "PSN n+1 after n executed");
+    wait_quiet();
   endtask
 
   // Fill every in-flight table, refuse one PSN of every other source, then let each refused PSN through
