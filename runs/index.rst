@@ -2,14 +2,16 @@ Run records
 ===========
 
 Every run of the flow that decided something is in this table, failed ones too.
-Slack is at the SS corner with 5% derates, 30 ps of setup uncertainty and ideal
-clocks, from the stage's own report. Overflow is the trial global route that the
+Slack is at the SS corner with 5% derates and 30 ps of setup uncertainty, from the
+stage's own report, with ideal clocks up to placement. Overflow is the trial global route that the
 placement stage runs at its end. No run has been routed in detail yet, so no DRC
 count exists. Cell area excludes macros, taps and fill.
 
 The bring-up runs B1, B2 and T0 to T2 ran on RTL and scripts that were changing
 between commits; B3 and T3 ran on the RTL of commit ``aad5ebd`` with the flow of
-commit ``cd95951``.
+commit ``cd95951``, and C6 and G5 continue B3 with the clock-tree and routing
+scripts as committed after them. Placement rows give hold with ideal clocks at SS,
+the clock-tree and route rows hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +104,28 @@ commit ``cd95951``.
      - 27,381
      - 4,965
      - `Top placement`_
+   * - C6
+     - arc_bank
+     - clock tree
+     - +30.7
+     - 0
+     - -6.2 (FF)
+     - not run
+     - not routed
+     - 31,208
+     - 5,772
+     - `Bank clock tree and global route`_
+   * - G5
+     - arc_bank
+     - global route
+     - +20.9
+     - 0
+     - -0.7 (FF)
+     - 0
+     - not routed
+     - 31,595
+     - 5,812
+     - `Bank clock tree and global route`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -109,3 +133,5 @@ expected at placement: they are input-port paths that the clock-tree stage repai
 .. include:: bank_placement.rst
 
 .. include:: top_placement.rst
+
+.. include:: bank_clock_tree.rst

@@ -1,0 +1,130 @@
+# Back-end session set-up
+
+source flow/scripts/openroad.tcl
+source flow/scripts/report.tcl
+
+# Corners timed together from the clock tree on: setup at SS, hold at FF
+set back_end_corners {SS FF}
+
+# Read the technology, cells and macros with a slow and a fast corner
+# The macros have one typical view, which every corner reads.
+proc read_corner_views {} {
+    global tech level back_end_corners
+    read_lef $tech(tech_lef)
+    foreach path $tech(cell_lefs) {
+        read_lef $path
+    }
+    foreach macro $tech(macros) {
+        read_lef $tech(macro_lef,$macro)
+    }
+    foreach path $level(extra_lefs) {
+        read_lef $path
+    }
+    define_corners {*}$back_end_corners
+    foreach corner $back_end_corners {
+        foreach path $tech(libs,$corner) {
+            read_liberty -corner $corner $path
+        }
+        foreach macro $tech(macros) {
+            read_liberty -corner $corner $tech(macro_lib,$macro)
+        }
+        if {[info exists level(extra_libs,$corner)]} {
+            foreach path $level(extra_libs,$corner) {
+                read_liberty -corner $corner $path
+            }
+        }
+    }
+}
+
+proc load_back_end {stage} {
+    read_corner_views
+    set path $::build_dir/$stage.odb
+    if {![file exists $path]} {
+        fail "$path is missing"
+    }
+    read_db $path
+    set_stage_layers
+}
+
+# Read the constraints of a built tree, so that the port budgets count from
+# the registers' mean clock arrival
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+}
+
+# Instance names of the SRAM macros, found by their masters
+proc sram_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $::tech(macros) [[$inst getMaster] getName]] >= 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Timing of a stage at each corner, added to the stage report
+proc report_corners {stage margin_stage} {
+    global build_dir back_end_corners
+    report_stage $stage $margin_stage
+    set report $build_dir/reports/${stage}.rpt
+    set hold_margin [stage_margin $margin_stage hold]
+    set channel [open $report a]
+    puts $channel ""
+    puts $channel "corner figures (ps)"
+    foreach corner $back_end_corners {
+        set line [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+        puts $channel $line
+        puts "flow: $stage $line"
+    }
+    puts $channel [format "hold_margin_ps %s" $hold_margin]
+    close $channel
+    foreach corner $back_end_corners {
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 \
+            > $build_dir/reports/${stage}_${corner}_setup.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 \
+            > $build_dir/reports/${stage}_${corner}_hold.rpt
+    }
+}
+
+# Fail when a signal net with two or more pins has no wires
+proc check_routed {} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            if {$unrouted < 10} {
+                puts "flow: net [$net getName] has no route"
+            }
+            incr unrouted
+        }
+    }
+    if {$unrouted > 0} {
+        fail "$unrouted nets are not routed"
+    }
+    puts "flow: every signal net is routed"
+}
+
+# Repair hold, the scan inputs to no margin and every other path to the stage's
+# Nearly every scan input misses the stage's margin, because the chains are
+# stitched by location across clock gate branches. At that margin they took
+# 6,213 hold buffers at the clock tree stage, and the block no longer routed.
+proc repair_hold {setup_margin hold_margin} {
+    set scan_inputs [get_pins -quiet */SI]
+    if {[llength $scan_inputs] > 0} {
+        set_false_path -hold -to $scan_inputs
+    }
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+    if {[llength $scan_inputs] > 0} {
+        unset_path_exceptions -hold -to $scan_inputs
+        repair_timing -hold -setup_margin $setup_margin -hold_margin 0 -max_buffer_percent 40 -verbose
+    }
+}

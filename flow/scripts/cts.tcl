@@ -1,0 +1,296 @@
+# Clock tree synthesis
+
+source flow/scripts/back_end.tcl
+load_back_end place
+
+# Read the constraints with ideal clocks and check them
+read_constraints
+check_constraints
+
+set_dont_use [get_lib_cells -quiet $tech(dont_use,physical)]
+
+# Buffer the ports, unless an earlier stage buffered every one
+# Every bank port is a register, so an unbuffered port drives a flop's pin
+# directly, and sign-off wants a buffer at each port that switches.
+set unbuffered_ports 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+        incr unbuffered_ports
+    }
+}
+if {$unbuffered_ports > 0} {
+    puts "flow: $unbuffered_ports ports have no buffer of their own"
+    buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+}
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops that launch their inputs, which costs hold buffers on
+# every macro input. They are hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [sram_instances] {
+    foreach iterm [$inst getITerms] {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] != 1 || ![sta::is_clock $pin]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports] != 1} {
+            fail "SRAM clock net [$net getName] is not driven by a port"
+        }
+        lappend sram_clock_pins [list $iterm [[lindex $ports 0] getName]]
+        $iterm disconnect
+    }
+}
+puts "flow: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) \
+    -sink_clustering_enable -repair_clock_nets
+set block [ord::get_db_block]
+set clock_buffer_count 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $tech(clock_buffers) [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            incr clock_buffer_count
+        }
+    }
+}
+if {$clock_buffer_count == 0} {
+    fail "the tree builder inserted no clock buffers"
+}
+puts "flow: $clock_buffer_count clock buffers in the tree"
+
+# Find the port that a clock net comes from through tree buffers alone
+proc clock_source_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $::tech(clock_buffers) [[$inst getMaster] getName]] < 0} {
+            return {}
+        }
+        set net {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq {} || $net eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+# List the leaf nets of the ungated register tree, each with its flops' clock pins
+proc register_leaves {port} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $::tech(clock_buffers) [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq {} || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                set box [$iterm getBBox]
+                lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {[llength $sinks] == 0 || [clock_source_port $output] ne $port} {
+            continue
+        }
+        lappend leaves [list $output $sinks]
+    }
+    return $leaves
+}
+
+# Hang each SRAM on the register tree
+# Its clock pins join the net above the register leaf with the flop nearest to
+# them, through a buffer of the leaf's own size placed at the macro. The SRAM
+# is then clocked like that leaf's flops, without the leaf's wire across the
+# bank to reach it.
+set dbu [$block getDbUnitsPerMicron]
+set leaves_by_port [dict create]
+set sram_pins_by_inst [dict create]
+foreach entry $sram_clock_pins {
+    lassign $entry iterm port
+    dict lappend sram_pins_by_inst [[$iterm getInst] getName] $entry
+}
+set sram_index 0
+dict for {name entries} $sram_pins_by_inst {
+    set port [lindex $entries 0 1]
+    if {![dict exists $leaves_by_port $port]} {
+        dict set leaves_by_port $port [register_leaves $port]
+    }
+    set leaves [dict get $leaves_by_port $port]
+    if {[llength $leaves] == 0} {
+        fail "no leaf of the $port register tree was found"
+    }
+    set box [[lindex $entries 0 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+        lassign $leaf net sinks
+        foreach sink $sinks {
+            lassign $sink sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    set leaf_buffer {}
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    set upper {}
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set upper [$iterm getNet]
+        }
+    }
+    if {$upper eq {} || $upper eq "NULL"} {
+        fail "the leaf [$best getName] has no net above it"
+    }
+    set load_pins {}
+    foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm connect $upper
+        lappend load_pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $load_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+    incr sram_index
+    puts [format "flow: %s clocked from %s, beside the leaf %s whose nearest flop is %.1f um away" \
+        $name [$upper getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+foreach entry $sram_clock_pins {
+    set net [[lindex $entry 0] getNet]
+    if {$net eq "NULL"} {
+        fail "an SRAM clock pin was left unconnected"
+    }
+    $net setSigType CLOCK
+}
+
+# Legalize the tree buffers
+estimate_parasitics -placement
+detailed_placement
+
+# Read the constraints again for the built tree, then repair setup and hold
+read_tree_constraints
+estimate_parasitics -placement
+set setup_margin [stage_margin cts setup]
+set hold_margin [stage_margin cts hold]
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_hold $setup_margin $hold_margin
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report the stage at both corners
+estimate_parasitics -placement
+report_corners cts cts
+file delete -force $build_dir/reports/cts_clock.rpt
+foreach corner $back_end_corners {
+    report_clock_skew -setup -scenes $corner -digits 1 >> $build_dir/reports/cts_clock.rpt
+    report_clock_skew -hold -scenes $corner -digits 1 >> $build_dir/reports/cts_clock.rpt
+    report_clock_latency -scenes $corner -digits 1 >> $build_dir/reports/cts_clock.rpt
+}
+
+# Count the hold buffers in front of each SRAM input
+set channel [open $build_dir/reports/cts_hold_buffers.rpt w]
+puts $channel [format "%-40s %6s %8s %8s" macro inputs buffers most]
+set total 0
+foreach inst [sram_instances] {
+    set inputs 0
+    set buffers 0
+    set most 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        incr inputs
+        set chain 0
+        set net [$iterm getNet]
+        while {1} {
+            set driver {}
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    set driver [$load getInst]
+                }
+            }
+            if {$driver eq {} || ![string match hold* [$driver getName]]} {
+                break
+            }
+            incr chain
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal]} {
+                    set net [$pin getNet]
+                }
+            }
+        }
+        incr buffers $chain
+        set most [expr {max($most, $chain)}]
+    }
+    incr total $buffers
+    puts $channel [format "%-40s %6d %8d %8d" [$inst getName] $inputs $buffers $most]
+}
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_cells
+    }
+}
+puts $channel "hold buffers in front of SRAM inputs: $total"
+puts $channel "hold buffers in the block: $hold_cells"
+close $channel
+puts [exec cat $build_dir/reports/cts_hold_buffers.rpt]
+
+# Check the constraints as sign-off reads them
+check_constraints
+
+save_checkpoint cts

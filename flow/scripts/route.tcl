@@ -1,0 +1,124 @@
+# Routing
+
+source flow/scripts/back_end.tcl
+set route_stage $::env(ROUTE_STAGE)
+if {$route_stage ni {global detail}} {
+    fail "ROUTE_STAGE must be global or detail, not $route_stage"
+}
+
+# Derate each routing layer for the global router
+# The trial route at placement, at the platform's flat 25%, used M2 to 31%,
+# M3 to 42% and M4 to M6 to 10 to 20%, with no overflow. M2 also carries the
+# access to the cells' M1 pins, so it keeps a little more in reserve than the
+# platform's figure. M5 holds the south edge's bus pins, and at 20% its tracks
+# beside the west end of that row overflowed, so it keeps only 10%. Half of
+# M2 left overflow once the clock tree stage's hold buffers were in place.
+proc set_layer_adjustments {} {
+    global level
+    set adjustments [dict create M2 0.3 M3 0.25 M5 0.1]
+    set tech_db [ord::get_db_tech]
+    set first [[$tech_db findLayer $level(min_layer)] getRoutingLevel]
+    set last [[$tech_db findLayer $level(max_layer)] getRoutingLevel]
+    foreach layer [$tech_db getLayers] {
+        set routing_level [$layer getRoutingLevel]
+        if {$routing_level < $first || $routing_level > $last} {
+            continue
+        }
+        set name [$layer getName]
+        set value [expr {[dict exists $adjustments $name] ? [dict get $adjustments $name] : 0.2}]
+        set_global_routing_layer_adjustment $name $value
+        puts "flow: global route adjustment of $name is $value"
+    }
+}
+
+# Run the global router, and fail on overflow
+proc route_globally {report} {
+    if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report -verbose} message]} {
+        fail "global route left overflow: $message (see $report)"
+    }
+}
+
+if {$route_stage eq "global"} {
+    load_back_end cts
+    read_tree_constraints
+    check_constraints
+
+    set_dont_use [get_lib_cells -quiet $tech(dont_use,physical)]
+
+    # Take the non-default rules off the clock nets
+    # The tree builder gives the root of every subtree double spacing, one
+    # under each of the bank's clock gates, and the global router then left
+    # overflow until it dropped the rules itself one net at a time.
+    set ndr_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    puts "flow: non-default rules taken off $ndr_nets clock nets"
+
+    # Route globally
+    set_layer_adjustments
+    route_globally $build_dir/reports/grt_congestion.rpt
+    estimate_parasitics -global_routing
+    puts [format "flow: before repair at global route, setup %.1f ps, hold %.1f ps" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+
+    # Repair slew and capacitance on the routed wires
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
+
+    # Repair setup and hold to the stage's margins
+    estimate_parasitics -global_routing
+    set setup_margin [stage_margin grt setup]
+    set hold_margin [stage_margin grt hold]
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_hold $setup_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+    check_placement -verbose
+    global_connect
+    check_supplies
+
+    # Leave antennas to the routed wires
+    # The ASAP7 technology LEF has no antenna rules, so there is nothing to
+    # repair. The check on the detailed route shows that it finds nothing.
+
+    # Report the stage at both corners
+    estimate_parasitics -global_routing
+    report_corners grt grt
+    set channel [open $build_dir/reports/grt.rpt a]
+    puts $channel "overflow 0"
+    close $channel
+    save_checkpoint grt
+    exit
+}
+
+# Route in detail from the global route's guides
+load_back_end grt
+if {![grt::have_routes]} {
+    fail "$build_dir/grt.odb holds no global route"
+}
+puts "flow: detailed route with [ord::thread_count] threads"
+set drc_report $build_dir/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    write_db $build_dir/route_failed.odb
+    fail "detailed route left $violations violations ($drc_report, database in $build_dir/route_failed.odb)"
+}
+puts "flow: detailed route left no violations"
+check_routed
+
+# Check antennas on the routed wires
+set antenna_violations [check_antennas -report_file $build_dir/reports/route_antennas.rpt]
+if {$antenna_violations != 0} {
+    fail "$antenna_violations antenna violations after detailed route"
+}
+
+report_design_area
+save_checkpoint route

@@ -1,0 +1,54 @@
+# Clock tree, routing and finishing
+
+.PHONY: cts grt route finish \
+	bank-cts bank-grt bank-route bank-finish \
+	top-cts top-grt top-route top-finish
+
+cts: $(BUILD)/$(LEVEL)/cts.odb
+grt: $(BUILD)/$(LEVEL)/grt.odb
+route: $(BUILD)/$(LEVEL)/route.odb
+finish: $(BUILD)/$(LEVEL)/final.gds
+
+bank-cts: ; @$(MAKE) --no-print-directory cts LEVEL=arc_bank
+bank-grt: ; @$(MAKE) --no-print-directory grt LEVEL=arc_bank
+bank-route: ; @$(MAKE) --no-print-directory route LEVEL=arc_bank
+bank-finish: ; @$(MAKE) --no-print-directory finish LEVEL=arc_bank
+top-cts: ; @$(MAKE) --no-print-directory cts LEVEL=arc_top
+top-grt: ; @$(MAKE) --no-print-directory grt LEVEL=arc_top
+top-route: ; @$(MAKE) --no-print-directory route LEVEL=arc_top
+top-finish: ; @$(MAKE) --no-print-directory finish LEVEL=arc_top
+
+BACK_END_COMMON = flow/scripts/back_end.tcl flow/scripts/report.tcl constraints/$*.func.sdc $(OPENROAD_COMMON)
+
+# Clock tree with setup and hold repair
+$(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb FORCE
+	$(call hash_inputs,$< flow/scripts/cts.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
+	$(call run_stage,$*,cts,$(OPENROAD) flow/scripts/cts.tcl)
+
+# Global route with repair at its parasitics
+$(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
+	$(call hash_inputs,$< flow/scripts/route.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION))
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/stamps/grt
+	$(call run_stage,$*,grt,ROUTE_STAGE=global $(OPENROAD) flow/scripts/route.tcl)
+
+# Detailed route; the thread count is part of the stamp, since the router's
+# result depends on it
+$(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
+	$(call hash_inputs,$< flow/scripts/route.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
+	$(call run_stage,$*,route,ROUTE_STAGE=detail $(OPENROAD) flow/scripts/route.tcl)
+
+# Fill, extraction, final timing and the hand-off files
+FINISH_BLOCK_GDS = $(if $(filter arc_top,$*),$(BUILD)/arc_bank/final.gds)
+
+$(BUILD)/%/stamps/finish: $(BUILD)/%/route.odb $$(FINISH_BLOCK_GDS) FORCE
+	$(call hash_inputs,$< $(FINISH_BLOCK_GDS) flow/scripts/finish.tcl flow/scripts/picture.py $(BACK_END_COMMON),$(OPENROAD_VERSION) $(shell klayout -v))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/stamps/finish
+	$(call run_stage,$*,finish,$(OPENROAD) flow/scripts/finish.tcl)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.gds ;

@@ -18,8 +18,9 @@ logic in the south strip).
 ## Status
 
 Commit `cd95951` (flow) on the RTL of `aad5ebd`. Both levels are synthesized at
-full size and placed at SS with setup met. Clock trees, routing, GDS and sign-off
-are not done, so nothing is signed off.
+full size and placed at SS with setup met. The bank has also been taken through its
+clock tree and global route (run G5: +20.9 ps setup at SS, -0.7 ps hold at FF, no
+overflow). Detailed routing, GDS and sign-off are not done, so nothing is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -49,7 +50,9 @@ reference model (all twelve runs pass at both levels), the constraints of both
 modes, the flow from synthesis to placement at both levels with scan flops
 stitched by location, the bank's timing views, and CI.
 
-Open: the top's last overflowing net and its aspect ratio; clock trees, routing, fill and GDS; the hand-off views; sign-off at
+Open: the top's last overflowing net and its aspect ratio; the bank's FF hold
+(-0.7 ps after global route) and its unbuffered `scan_enable` net; the top's clock
+tree; detailed routing, fill and GDS; the hand-off views; sign-off at
 both levels; flat timing, the scan shift simulation and the four-state reset
 simulation; the RC correlation and the margin check; coverage in CI, which the
 specification asks for from RTL freeze on.
