@@ -12,6 +12,7 @@ THREADS := 8
 BUILD := build
 TECH_DIR := $(BUILD)/tech
 BANK_VIEWS := $(BUILD)/arc_bank/views
+BANK_EARLY_VIEWS := $(BUILD)/arc_bank/views_early
 export THREADS TECH_DIR BANK_VIEWS
 
 # ABC hangs with a long temporary folder
@@ -22,10 +23,10 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all FORCE tech tech-check ci-flow clean-flow model \
 	synth floorplan pdn global-place place views \
-	bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-views \
+	bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-views bank-early-views early-views \
 	top-synth top-floorplan top-pdn top-global-place top-place
 
-all: bank-views top-place
+all: bank-views top-finish
 
 # Stages of one level
 synth: $(BUILD)/$(LEVEL)/synth.v
@@ -33,7 +34,8 @@ floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 pdn: $(BUILD)/$(LEVEL)/pdn.odb
 global-place: $(BUILD)/$(LEVEL)/global_place.odb
 place: $(BUILD)/$(LEVEL)/place.odb
-views: $(BUILD)/arc_bank/views/arc_bank.lef
+views: $(BANK_VIEWS)/arc_bank.lef
+early-views: $(BANK_EARLY_VIEWS)/arc_bank.lef
 
 bank-synth: ; @$(MAKE) --no-print-directory synth LEVEL=arc_bank
 bank-floorplan: ; @$(MAKE) --no-print-directory floorplan LEVEL=arc_bank
@@ -41,6 +43,7 @@ bank-pdn: ; @$(MAKE) --no-print-directory pdn LEVEL=arc_bank
 bank-global-place: ; @$(MAKE) --no-print-directory global-place LEVEL=arc_bank
 bank-place: ; @$(MAKE) --no-print-directory place LEVEL=arc_bank
 bank-views: ; @$(MAKE) --no-print-directory views LEVEL=arc_bank
+bank-early-views: ; @$(MAKE) --no-print-directory early-views LEVEL=arc_bank
 top-synth: ; @$(MAKE) --no-print-directory synth LEVEL=arc_top
 top-floorplan: ; @$(MAKE) --no-print-directory floorplan LEVEL=arc_top
 top-pdn: ; @$(MAKE) --no-print-directory pdn LEVEL=arc_top
@@ -92,46 +95,64 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth $(TECH_DIR)/lib/stamp
 	$(call run_stage,$*,synth,yosys -c flow/scripts/synth.tcl)
 
 # Floorplan
+# The top is floorplanned and placed against the placed bank's early views, and
+# takes the finished bank's views from its clock tree on.
+BANK_EARLY_VIEW_FILES = $(if $(filter arc_top,$*),$(BANK_EARLY_VIEWS)/arc_bank.lef $(BANK_EARLY_VIEWS)/arc_bank_SS.lib $(BANK_EARLY_VIEWS)/arc_bank_FF.lib)
 BANK_VIEW_FILES = $(if $(filter arc_top,$*),$(BANK_VIEWS)/arc_bank.lef $(BANK_VIEWS)/arc_bank_SS.lib $(BANK_VIEWS)/arc_bank_FF.lib)
+EARLY := BANK_VIEWS=$(BANK_EARLY_VIEWS)
 
 .SECONDEXPANSION:
-$(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$(if $$(filter arc_top,$$*),$(BANK_VIEWS)/arc_bank.lef) FORCE
-	$(call hash_inputs,$< flow/scripts/floorplan.tcl flow/$*/floorplan.tcl flow/$*/config.tcl constraints/$*.func.sdc $(BANK_VIEW_FILES) $(OPENROAD_COMMON),$(OPENROAD_VERSION))
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$(if $$(filter arc_top,$$*),$(BANK_EARLY_VIEWS)/arc_bank.lef) FORCE
+	$(call hash_inputs,$< flow/scripts/floorplan.tcl flow/$*/floorplan.tcl flow/$*/config.tcl constraints/$*.func.sdc $(BANK_EARLY_VIEW_FILES) $(OPENROAD_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan
-	$(call run_stage,$*,floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+	$(call run_stage,$*,floorplan,$(EARLY) $(OPENROAD) flow/scripts/floorplan.tcl)
 
 # Power grid
 $(BUILD)/%/stamps/pdn: $(BUILD)/%/floorplan.odb FORCE
 	$(call hash_inputs,$< flow/scripts/pdn.tcl flow/$*/pdn.tcl $(OPENROAD_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/%/pdn.odb: $(BUILD)/%/stamps/pdn
-	$(call run_stage,$*,pdn,$(OPENROAD) flow/scripts/pdn.tcl)
+	$(call run_stage,$*,pdn,$(EARLY) $(OPENROAD) flow/scripts/pdn.tcl)
 
 # Placement, global only for CI and then in full
-PLACE_INPUTS = flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/report.tcl constraints/$*.func.sdc $(OPENROAD_COMMON)
+PLACE_INPUTS = flow/scripts/place.tcl $(wildcard flow/$*/place_steps.tcl) flow/scripts/scan.tcl flow/scripts/report.tcl constraints/$*.func.sdc $(OPENROAD_COMMON)
 
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/pdn.odb FORCE
 	$(call hash_inputs,$< $(PLACE_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/%/global_place.odb: $(BUILD)/%/stamps/global_place
-	$(call run_stage,$*,global_place,PLACE_STOP=global $(OPENROAD) flow/scripts/place.tcl)
+	$(call run_stage,$*,global_place,PLACE_STOP=global $(EARLY) $(OPENROAD) flow/scripts/place.tcl)
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/pdn.odb FORCE
 	$(call hash_inputs,$< $(PLACE_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/stamps/place
-	$(call run_stage,$*,place,$(OPENROAD) flow/scripts/place.tcl)
+	$(call run_stage,$*,place,$(EARLY) $(OPENROAD) flow/scripts/place.tcl)
 
-# Bank views for the top, one session a corner
-$(BUILD)/arc_bank/stamps/views: $(BUILD)/arc_bank/place.odb FORCE
+# Bank views for the top, one session a corner: early ones from the placed
+# bank, final ones from the finished bank with its extracted wires
+$(BUILD)/arc_bank/stamps/views_early: $(BUILD)/arc_bank/place.odb FORCE
 	$(call hash_inputs,$< flow/scripts/views.tcl constraints/arc_bank.func.sdc $(OPENROAD_COMMON),$(OPENROAD_VERSION))
+
+$(BANK_EARLY_VIEWS)/arc_bank.lef: $(BUILD)/arc_bank/stamps/views_early
+	@rm -f $(BANK_EARLY_VIEWS)/*
+	$(call run_stage,arc_bank,views_early_SS,VIEW_STAGE=place VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_early_TT,VIEW_STAGE=place VIEW_CORNER=TT $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_early_FF,VIEW_STAGE=place VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl)
+	@for corner in SS TT FF; do test -s $(BANK_EARLY_VIEWS)/arc_bank_$$corner.lib || exit 1; done
+	@test -s $@
+
+$(BANK_EARLY_VIEWS)/arc_bank_SS.lib $(BANK_EARLY_VIEWS)/arc_bank_TT.lib $(BANK_EARLY_VIEWS)/arc_bank_FF.lib: $(BANK_EARLY_VIEWS)/arc_bank.lef
+
+$(BUILD)/arc_bank/stamps/views: $(BUILD)/arc_bank/final.gds FORCE
+	$(call hash_inputs,$< $(BUILD)/arc_bank/final.odb $(BUILD)/arc_bank/final.spef flow/scripts/views.tcl constraints/arc_bank.func.sdc $(OPENROAD_COMMON),$(OPENROAD_VERSION))
 
 $(BANK_VIEWS)/arc_bank.lef: $(BUILD)/arc_bank/stamps/views
 	@rm -f $(BANK_VIEWS)/*
-	$(call run_stage,arc_bank,views_SS,VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl)
-	$(call run_stage,arc_bank,views_TT,VIEW_CORNER=TT $(OPENROAD) flow/scripts/views.tcl)
-	$(call run_stage,arc_bank,views_FF,VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_SS,VIEW_STAGE=final VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_TT,VIEW_STAGE=final VIEW_CORNER=TT $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,arc_bank,views_FF,VIEW_STAGE=final VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl)
 	@for corner in SS TT FF; do test -s $(BANK_VIEWS)/arc_bank_$$corner.lib || exit 1; done
 	@test -s $@
 

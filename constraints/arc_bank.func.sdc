@@ -24,9 +24,18 @@ set_timing_derate -cell_delay -late 1.10 $memories
 set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]
 
-# Hold scan_enable low, since only the shift mode shifts. A flow step may set
-# scan_enable_free so that the shift paths get their hold repair as well.
-if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+# Hold scan_enable low, since only the shift mode shifts
+# The flow sets scan_enable_free, so that the enable's net is buffered and the
+# scan inputs get their hold repair. It then launches the enable from the
+# tester's shift clock, a virtual clock unrelated to clk and ring_clk, because
+# the enable changes only between shift cycles at 100 MHz and both sign-off
+# modes hold it constant. Timed from clk instead, it had 450 ps to reach the
+# test enables of clock gates that stand 170 ps early in the tree.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+  create_clock -name scan_shift -period 10000
+  set_input_delay 0 -clock scan_shift [get_ports scan_enable]
+  set_clock_groups -asynchronous -group scan_shift -group {clk ring_clk}
+} else {
   set_case_analysis 0 [get_ports scan_enable]
 }
 

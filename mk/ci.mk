@@ -6,12 +6,12 @@ CI_JOBS := 12
 # Run the mutants with the bench (CI_MUTANTS=0 leaves them out while working)
 CI_MUTANTS ?= 1
 ci_comma := ,
-CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
+CI_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
 
 # The bank database after global placement, as ci-flow leaves it
 CI_BANK_PLACED ?= build/arc_bank/global_place.odb
 
-CI_STEPS := ci-bench-bank ci-bench-top ci-flow ci-early-bank ci-early-top ci-floorplan
+CI_STEPS := ci-bench-bank ci-bench-top ci-flow ci-early-bank ci-early-top ci-floorplan ci-reset
 
 .PHONY: ci $(CI_STEPS)
 
@@ -47,6 +47,14 @@ ci-early-bank:
 ci-early-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-synth
 	signoff run signoff/arc_top.toml --early build/arc_top/synth.v -j $(CI_JOBS) --out $(CI_OUT)/arc_top.early
+
+# Four-state reset simulation of both synthesized levels, and its fault runs
+ci-reset:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-synth top-synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-sim LEVEL=arc_bank
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-sim-fault LEVEL=arc_bank
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-sim LEVEL=arc_top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-sim-fault LEVEL=arc_top
 
 # Floorplan and scan targets of the placed bank
 ci-floorplan:

@@ -21,8 +21,10 @@ top-finish: ; @$(MAKE) --no-print-directory finish LEVEL=arc_top
 BACK_END_COMMON = flow/scripts/back_end.tcl flow/scripts/report.tcl constraints/$*.func.sdc $(OPENROAD_COMMON)
 
 # Clock tree with setup and hold repair
-$(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb FORCE
-	$(call hash_inputs,$< flow/scripts/cts.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION))
+# The top's tree is balanced to the finished bank's insertion delay, so the
+# top takes the bank's final views from here on.
+$(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb $$(if $$(filter arc_top,$$*),$(BANK_VIEWS)/arc_bank.lef) FORCE
+	$(call hash_inputs,$< flow/scripts/cts.tcl $(wildcard flow/$*/cts_steps.tcl) $(BANK_VIEW_FILES) $(BACK_END_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
 	$(call run_stage,$*,cts,$(OPENROAD) flow/scripts/cts.tcl)

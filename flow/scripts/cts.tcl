@@ -53,7 +53,15 @@ foreach inst [sram_instances] {
 }
 puts "flow: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# Level steps around the tree builder
+if {[file exists flow/$level(top)/cts_steps.tcl]} {
+    source flow/$level(top)/cts_steps.tcl
+}
+
 # Build the tree
+if {[info commands before_tree] ne {}} {
+    before_tree
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) \
     -sink_clustering_enable -repair_clock_nets
@@ -210,6 +218,10 @@ foreach entry $sram_clock_pins {
         fail "an SRAM clock pin was left unconnected"
     }
     $net setSigType CLOCK
+}
+
+if {[info commands after_tree] ne {}} {
+    after_tree
 }
 
 # Legalize the tree buffers

@@ -79,8 +79,11 @@ proc set_stage_layers {} {
 
 # Read the level's functional constraints, or another file of them. A get_*
 # that matches nothing is an error here, not the warning that OpenSTA gives.
+# scan_enable stays free in the flow: held constant, its 8,000-pin net would
+# never be buffered, and the scan inputs would get no hold repair.
 proc read_constraints {{sdc {}}} {
     global level
+    set ::scan_enable_free 1
     if {$sdc eq {}} {
         set sdc constraints/$level(top).func.sdc
     }

@@ -22,6 +22,12 @@ check_supplies
 # Place globally, timing-driven
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Level steps after global placement
+if {[file exists flow/$level(top)/place_steps.tcl]} {
+    source flow/$level(top)/place_steps.tcl
+    after_global_place
+}
+
 # Stitch the chains by location
 set stitched [stitch_scan_chains $level(scan_chains) 10.0]
 puts "flow: $stitched flops stitched"

@@ -1,8 +1,9 @@
 # Scan insertion
 
-# Replace each DFFHQN with the SDFH of the same drive, keeping its name and
-# nets. odb refuses swapMaster between cells with different pin counts, so the
-# flop is rebuilt. Both cells have only QN, so the function is unchanged.
+# Replace each DFFHQN with the SDFH of the same drive, keeping its name, nets
+# and placement group. odb refuses swapMaster between cells with different pin
+# counts, so the flop is rebuilt. Both cells have only QN, so the function is
+# unchanged.
 proc swap_scan_flops {enable_port} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -22,8 +23,12 @@ proc swap_scan_flops {enable_port} {
                 dict set nets [[$iterm getMTerm] getName] $net
             }
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan_inst [odb::dbInst_create $block $new_master $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan_inst
+        }
         dict for {pin net} $nets {
             [$scan_inst findITerm $pin] connect $net
         }
@@ -62,14 +67,29 @@ proc clock_port_of {inst} {
     return {}
 }
 
-# Stitch chains by location: serpentine bands, cut into the chains of each
-# clock, so each chain covers a compact area. No chain ends on a synchronizer's
-# first stage, whose output would then reach a scan output.
+# Order items {x y payload} along serpentine bands of the given height
+proc serpentine_order {items band} {
+    set keyed {}
+    foreach item $items {
+        lassign $item x y payload
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $payload]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Stitch chains by location, one clock branch at a time, then cut each clock's
+# order into its chains. A link between two branches of the clock gates can see
+# 200 ps of skew, which would take hold buffers on nearly every scan input, so
+# the flops of one branch are kept together and only the branch ends cross.
+# No chain ends on a synchronizer's first stage, whose output would then reach
+# a scan output.
 proc stitch_scan_chains {chains_by_clock band_height} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {int($band_height * $dbu)}]
-    set flops [dict create]
+    set branches [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
@@ -78,14 +98,30 @@ proc stitch_scan_chains {chains_by_clock band_height} {
         if {![dict exists $chains_by_clock $clock]} {
             utl::error FLW 10 "scan: flop [$inst getName] is clocked by '$clock', which has no chain"
         }
+        set branch [[[$inst findITerm CLK] getNet] getName]
         lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        dict lappend flops $clock [list $row $along $inst]
+        dict lappend branches [list $clock $branch] [list $x $y $inst]
     }
+
+    # Order the branches of each clock by their centres
+    set centres [dict create]
+    dict for {key members} $branches {
+        set count [llength $members]
+        set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double($count))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double($count))}]
+        dict lappend centres [lindex $key 0] [list $x $y $key]
+    }
+
     set stitched 0
     dict for {clock chains} $chains_by_clock {
-        set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {lindex $entry 2}]
+        if {![dict exists $centres $clock]} {
+            utl::error FLW 12 "scan: no flop is clocked by $clock"
+        }
+        set ordered {}
+        foreach key [serpentine_order [dict get $centres $clock] $band] {
+            lappend ordered {*}[serpentine_order [dict get $branches $key] $band]
+        }
+        puts "scan: [llength [dict get $centres $clock]] clock branches on $clock"
         set count [llength $ordered]
         set chain_count [llength $chains]
         for {set index 0} {$index < $chain_count} {incr index} {

@@ -2,12 +2,19 @@
 
 source flow/scripts/openroad.tcl
 set corner $::env(VIEW_CORNER)
-set views_dir $build_dir/views
+set view_stage $::env(VIEW_STAGE)
+if {$view_stage eq "place"} {
+    set views_dir $build_dir/views_early
+} elseif {$view_stage eq "final"} {
+    set views_dir $build_dir/views
+} else {
+    fail "VIEW_STAGE must be place or final, not $view_stage"
+}
 file mkdir $views_dir
 
-# Read the placed bank with one corner's libraries only
+# Read the bank with one corner's libraries only
 # With several corners loaded, the fast view takes the slow clock-to-output.
-load_checkpoint place $corner
+load_checkpoint $view_stage $corner
 
 # Read the constraints without any driving cell, which write_timing_model
 # would otherwise count into every arc of the view
@@ -24,11 +31,21 @@ set channel [open $view_sdc w]
 puts $channel [join $lines "\n"]
 close $channel
 set ::timing_views 1
-read_constraints $view_sdc
+
+# Time the placed bank with ideal clocks and estimated wires, and the finished
+# bank with its tree and extracted wires, so that the top sees its insertion delay
+if {$view_stage eq "place"} {
+    read_constraints $view_sdc
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_constraints $view_sdc
+    read_spef $build_dir/final.spef
+    report_parasitic_annotation
+}
 check_constraints
 
 # Write the timing model and, once, the abstract
-estimate_parasitics -placement
 write_timing_model -library_name arc_bank_$corner -cell_name arc_bank $views_dir/arc_bank_$corner.lib
 puts "flow: wrote $views_dir/arc_bank_$corner.lib"
 if {$corner eq "SS"} {
