@@ -950,16 +950,19 @@ between the port registers on both sides of every boundary.
 Power grid
 ~~~~~~~~~~
 
-A bank's power grid runs up to M6. The top's grid is on M8 and M9 and reaches each bank's
-M6 power pins through via stacks placed between the north row's bus tracks. Each bank
-needs several hundred V6 and V7 cuts a rail.
+A bank's power grid runs up to M6, whose straps are its supply pins. The top's grid has
+M7 straps 10.8 um apart over the whole die, an M8 and M9 mesh above them that the bumps
+feed, and rails with M5 and M6 straps where its own cells stand. Each M7 strap lands on
+the M6 supply pins of the banks that it crosses through V6 cuts, so the north row's
+buses, which also run on M7, pass between the straps. Each bank gets several hundred
+V6 cuts a rail.
 
 For the analysis each ``fakeram_256x64`` takes 4 mW, each ``fakeram7_256x34`` 2.5 mW and
 each watermark macro 3 mW, all estimates. A bank's macros alone draw 29 mW, about
 1.7 W/mm\ :sup:`2` over the bank's 121.392 um by 140.400 um core, and with its cells
 about 1.9 W/mm\ :sup:`2`. The static IR drop stays within 2.5% per rail, split between
 the levels because their drops add: 0.5% inside a bank and 2.0% in the top grid, whose
-share includes the M8 to M6 via stacks. At the 2.4 W/mm\ :sup:`2` of the first
+share includes the M7 straps and their V6 cuts. At the 2.4 W/mm\ :sup:`2` of the first
 estimate's 118 um core, the top closes only with bumps no more than 45 um apart on each
 rail and feed points on the straps under each bump pad, so the same plan keeps a margin
 at the bank's present size. That bump plan is an assumption of the package

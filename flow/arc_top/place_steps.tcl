@@ -50,3 +50,75 @@ proc after_global_place {} {
     }
     puts "flow: $moved of $members column cells moved into the strip under their banks"
 }
+
+# Lift the buffers of the north row's hops into the channel between the rows
+# A hop from one north-row bank to the next runs west along the channel between
+# the rows, but the resizer's buffers on it were legalized into the channels of
+# the south row, and each wire between two of them then crossed a south-row
+# bank, where no layer runs east (221 overflowing tiles a hop). Every buffer of
+# a chain that starts and ends at north-row bank pins is moved straight up into
+# the channel between the rows before legalization.
+proc after_repair {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set south_top 0
+    set north_bottom 0
+    foreach index {0 4} {
+        set box [[$block findInst u_bank$index] getBBox]
+        if {$index == 0} {
+            set south_top [$box yMax]
+        } else {
+            set north_bottom [$box yMin]
+        }
+    }
+    set channel_y [expr {($south_top + $north_bottom) / 2}]
+    set north_banks [lmap index {4 5 6 7} {$block findInst u_bank$index}]
+    set lifted 0
+    set chains 0
+    foreach bank $north_banks {
+        foreach iterm [$bank getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set chain {}
+            set net [$iterm getNet]
+            set end {}
+            while {1} {
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {![$load isOutputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+                    break
+                }
+                set load_inst [[lindex $loads 0] getInst]
+                if {[lsearch -exact $north_banks $load_inst] >= 0} {
+                    set end $load_inst
+                    break
+                }
+                if {![string match BUF* [[$load_inst getMaster] getName]]} {
+                    break
+                }
+                lappend chain $load_inst
+                set net [[$load_inst findITerm Y] getNet]
+                if {$net eq "NULL"} {
+                    break
+                }
+            }
+            if {$end eq {} || $chain eq {}} {
+                continue
+            }
+            incr chains
+            foreach buffer $chain {
+                lassign [$buffer getLocation] x y
+                if {$y < $south_top} {
+                    $buffer setLocation $x $channel_y
+                    incr lifted
+                }
+            }
+        }
+    }
+    puts "flow: $lifted buffers of $chains north-row hops lifted into the channel between the rows"
+}

@@ -56,6 +56,11 @@ repair_design
 set margin [stage_margin place setup]
 repair_timing -setup -setup_margin $margin
 
+# Level steps before legalization
+if {[info commands after_repair] ne {}} {
+    after_repair
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring
