@@ -1,21 +1,24 @@
 # Clock tree, routing and finishing
 
-.PHONY: cts grt route finish \
-	bank-cts bank-grt bank-route bank-finish \
-	top-cts top-grt top-route top-finish
+.PHONY: cts grt route eco finish \
+	bank-cts bank-grt bank-route bank-eco bank-finish \
+	top-cts top-grt top-route top-eco top-finish
 
 cts: $(BUILD)/$(LEVEL)/cts.odb
 grt: $(BUILD)/$(LEVEL)/grt.odb
 route: $(BUILD)/$(LEVEL)/route.odb
+eco: $(BUILD)/$(LEVEL)/eco.odb
 finish: $(BUILD)/$(LEVEL)/final.gds
 
 bank-cts: ; @$(MAKE) --no-print-directory cts LEVEL=arc_bank
 bank-grt: ; @$(MAKE) --no-print-directory grt LEVEL=arc_bank
 bank-route: ; @$(MAKE) --no-print-directory route LEVEL=arc_bank
+bank-eco: ; @$(MAKE) --no-print-directory eco LEVEL=arc_bank
 bank-finish: ; @$(MAKE) --no-print-directory finish LEVEL=arc_bank
 top-cts: ; @$(MAKE) --no-print-directory cts LEVEL=arc_top
 top-grt: ; @$(MAKE) --no-print-directory grt LEVEL=arc_top
 top-route: ; @$(MAKE) --no-print-directory route LEVEL=arc_top
+top-eco: ; @$(MAKE) --no-print-directory eco LEVEL=arc_top
 top-finish: ; @$(MAKE) --no-print-directory finish LEVEL=arc_top
 
 BACK_END_COMMON = flow/scripts/back_end.tcl flow/scripts/report.tcl constraints/$*.func.sdc $(OPENROAD_COMMON)
@@ -44,10 +47,17 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 	$(call run_stage,$*,route,ROUTE_STAGE=detail $(OPENROAD) flow/scripts/route.tcl)
 
+# Timing repair on the routed database, with its own extraction
+$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE
+	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
+	$(call run_stage,$*,eco,$(OPENROAD) flow/scripts/eco.tcl)
+
 # Fill, extraction, final timing and the hand-off files
 FINISH_BLOCK_GDS = $(if $(filter arc_top,$*),$(BUILD)/arc_bank/final.gds)
 
-$(BUILD)/%/stamps/finish: $(BUILD)/%/route.odb $$(FINISH_BLOCK_GDS) FORCE
+$(BUILD)/%/stamps/finish: $(BUILD)/%/eco.odb $$(FINISH_BLOCK_GDS) FORCE
 	$(call hash_inputs,$< $(FINISH_BLOCK_GDS) flow/scripts/finish.tcl flow/scripts/picture.py $(BACK_END_COMMON),$(OPENROAD_VERSION) $(shell klayout -v))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/finish

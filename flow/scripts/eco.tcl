@@ -1,0 +1,147 @@
+# Timing repair on the routed database
+
+source flow/scripts/back_end.tcl
+load_back_end route
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells -quiet $tech(dont_use,physical)]
+
+# Extract the routed wires with the kit's rules and time both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner $back_end_corners {
+    read_spef -corner $corner $build_dir/eco_before.spef
+}
+read_tree_constraints
+check_constraints
+foreach corner $back_end_corners {
+    puts [format "flow: before the ECO at %s, setup %.1f ps, hold %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+# Lock the placed cells, so that only new ones move
+set before [llength [$block getInsts]]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+
+# Split the clock leaves whose far sinks see too slow an edge
+# Sign-off allows 60 ps at the clock pins at TT. Leaves of 12 to 17 flops along
+# a fence row reached 101 ps behind the largest buffer, so the wire, not the
+# drive, sets their slew. Each such leaf is cut in two along its longer side,
+# and each half gets a buffer of the leaf's size at its centre, which keeps the
+# halves balanced with each other. Slews are read at SS, which on these wires
+# is 2 to 5 ps above TT, against 55 ps.
+set clock_slew_limit 55.0
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+    if {$slew > $clock_slew_limit} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[lsearch -exact $slow_leaves $net] < 0} {
+            lappend slow_leaves $net
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set split_index 0
+foreach net $slow_leaves {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $iterm]
+        }
+    }
+    if {$driver eq {} || [llength $loads] < 2} {
+        fail "clock leaf [$net getName] has no driver or fewer than two loads"
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set cell [[$driver getMaster] getName]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / [llength $group] / $dbu}]
+        set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] \
+            -location [list $x $y] -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
+        [[lindex $group 0 3] getNet] setSigType CLOCK
+        incr split_index
+    }
+    puts [format "flow: clock leaf %s split in two, %d loads" [$net getName] [llength $loads]]
+}
+puts "flow: [llength $slow_leaves] clock leaves split"
+
+# Repair slew and capacitance on the extracted wires
+# Scan links between clock-gate branches and the feeds of the memories' clock
+# buffers are the long nets that miss the 250 ps slew limit here.
+repair_design
+
+# Repair hold to a small margin and setup to none
+# A block's hold reads 4 to 6 ps worse in flat timing than alone, so the routed
+# block keeps 5 ps of hold.
+set hold_margin 5
+set setup_margin [stage_margin final setup]
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+set added [expr {[llength [$block getInsts]] - $before}]
+puts "flow: the ECO added $added cells"
+
+# Place the new cells around the locked ones, then free them all again
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Reroute the changed nets from their new guides
+# Each net on a new cell loses its wires first, or the router keeps them.
+set touched 0
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+puts "flow: $touched nets rerouted"
+set drc_report $build_dir/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    write_db $build_dir/eco_failed.odb
+    fail "the ECO's detailed route left $violations violations ($drc_report)"
+}
+check_routed
+set antenna_violations [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+if {$antenna_violations != 0} {
+    fail "$antenna_violations antenna violations after the ECO"
+}
+save_checkpoint eco
