@@ -24,7 +24,7 @@ set_timing_derate -cell_delay -late 1.10 $memories
 set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]
 
-# Hold scan_enable low, since only the shift mode shifts
+# Scan enable
 # The flow sets scan_enable_free, so that the enable's net is buffered and the
 # scan inputs get their hold repair. It then launches the enable from the
 # tester's shift clock, a virtual clock unrelated to clk and ring_clk, because
@@ -36,6 +36,7 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
   set_input_delay 0 -clock scan_shift [get_ports scan_enable]
   set_clock_groups -asynchronous -group scan_shift -group {clk ring_clk}
 } else {
+  # Hold the scan enable low, since only the shift mode shifts
   set_case_analysis 0 [get_ports scan_enable]
 }
 

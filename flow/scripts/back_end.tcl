@@ -128,3 +128,11 @@ proc repair_hold {setup_margin hold_margin} {
         repair_timing -hold -setup_margin $setup_margin -hold_margin 0 -max_buffer_percent 40 -verbose
     }
 }
+
+# Repair setup to a margin, with the resizer's effort capped
+# The bank's repairs take fewer than 30 iterations. The top's clock-gate
+# enables miss by more than any repair can gain, and 450 such endpoints kept the
+# resizer busy for more than 20 minutes without progress.
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin -max_iterations 500 -verbose
+}

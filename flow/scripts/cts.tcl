@@ -233,7 +233,7 @@ read_tree_constraints
 estimate_parasitics -placement
 set setup_margin [stage_margin cts setup]
 set hold_margin [stage_margin cts hold]
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_setup $setup_margin
 repair_hold $setup_margin $hold_margin
 
 # Legalize the repair

@@ -5,10 +5,21 @@ load_back_end route
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells -quiet $tech(dont_use,physical)]
 
-# Extract the routed wires with the kit's rules and time both corners
+# Extract the routed wires with the kit's rules, in a session of its own
+# Extraction drops the router's patches from the database that it reads, and
+# the ECO's detailed route then crashed on broken nets (DRT checkConnectivity).
+set channel [open $build_dir/eco_extract.tcl w]
+puts $channel "source flow/scripts/back_end.tcl
+load_back_end route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
+write_spef $build_dir/eco_before.spef"
+close $channel
+file delete -force $build_dir/eco_before.spef
+if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $build_dir/eco_extract.tcl \
+        >& $build_dir/logs/eco_extract.log} message] || ![file exists $build_dir/eco_before.spef]} {
+    fail "extraction for the ECO failed, see $build_dir/logs/eco_extract.log: $message"
+}
 foreach corner $back_end_corners {
     read_spef -corner $corner $build_dir/eco_before.spef
 }
@@ -95,7 +106,7 @@ repair_design
 # block keeps 5 ps of hold.
 set hold_margin 5
 set setup_margin [stage_margin final setup]
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_setup $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 set added [expr {[llength [$block getInsts]] - $before}]
 puts "flow: the ECO added $added cells"

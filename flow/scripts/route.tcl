@@ -75,7 +75,7 @@ if {$route_stage eq "global"} {
     estimate_parasitics -global_routing
     set setup_margin [stage_margin grt setup]
     set hold_margin [stage_margin grt hold]
-    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_setup $setup_margin
     repair_hold $setup_margin $hold_margin
     global_route -start_incremental
     detailed_placement
