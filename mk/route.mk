@@ -48,6 +48,9 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 	$(call run_stage,$*,route,ROUTE_STAGE=detail $(OPENROAD) flow/scripts/route.tcl)
 
 # Timing repair on the routed database, with its own extraction
+# The stage is not yet part of the chain to GDS: its detailed route stops on the
+# bank with DRT-1231 (one scan flop's SE pin without an access point), so the
+# finishing stage still reads the routed database.
 $(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE
 	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
@@ -57,7 +60,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
 # Fill, extraction, final timing and the hand-off files
 FINISH_BLOCK_GDS = $(if $(filter arc_top,$*),$(BUILD)/arc_bank/final.gds)
 
-$(BUILD)/%/stamps/finish: $(BUILD)/%/eco.odb $$(FINISH_BLOCK_GDS) FORCE
+$(BUILD)/%/stamps/finish: $(BUILD)/%/route.odb $$(FINISH_BLOCK_GDS) FORCE
 	$(call hash_inputs,$< $(FINISH_BLOCK_GDS) flow/scripts/finish.tcl flow/scripts/picture.py $(BACK_END_COMMON),$(OPENROAD_VERSION) $(shell klayout -v))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/finish

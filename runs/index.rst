@@ -3,15 +3,23 @@ Run records
 
 Every run of the flow that decided something is in this table, failed ones too.
 Slack is at the SS corner with 5% derates and 30 ps of setup uncertainty, from the
-stage's own report, with ideal clocks up to placement. Overflow is the trial global route that the
-placement stage runs at its end. No run has been routed in detail yet, so no DRC
-count exists. Cell area excludes macros, taps and fill.
+stage's own report, with ideal clocks up to placement and the stage's estimated or
+extracted wires after it. Overflow is the trial global route that the placement
+stage runs at its end, or the global route itself. Cell area excludes macros, taps
+and fill.
 
 The bring-up runs B1, B2 and T0 to T2 ran on RTL and scripts that were changing
 between commits; B3 and T3 ran on the RTL of commit ``aad5ebd`` with the flow of
 commit ``cd95951``, and C6 and G5 continue B3 with the clock-tree and routing
-scripts as committed after them. Placement rows give hold with ideal clocks at SS,
-the clock-tree and route rows hold at FF.
+scripts as committed after them. Every later run uses the RTL of ``aad5ebd``. B5,
+C7, G6, R2 and F2 ran through ``make`` with the flow of commit ``6623f8c`` (R2 and
+F2 with the stage scripts as committed in ``ddd1cd4``, which left them unchanged for
+the bank). T5 and T6 ran through ``make`` with the flow of ``5ed650f``. The bank's
+ECO runs and the top's runs from TC1 on ran the stage scripts directly, with the
+environment that ``make`` gives them, because a change to a shared stage script
+makes ``make`` rerun both levels from that stage; their scripts are those of commit
+``1d2ac49`` and the commit that follows it. Placement rows give hold with ideal
+clocks at SS, the clock-tree and route rows hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +134,116 @@ the clock-tree and route rows hold at FF.
      - 31,595
      - 5,812
      - `Bank clock tree and global route`_
+   * - B5
+     - arc_bank
+     - placement
+     - +93.7
+     - 0
+     - -9.0
+     - 0
+     - not routed
+     - 25,945
+     - 4,776
+     - `Bank clock tree and global route`_
+   * - C7
+     - arc_bank
+     - clock tree
+     - +36.3
+     - 0
+     - +0.2 (FF)
+     - not run
+     - not routed
+     - 29,402
+     - 5,601
+     - `Bank clock tree and global route`_
+   * - G6
+     - arc_bank
+     - global route
+     - +23.7
+     - 0
+     - +0.3 (FF)
+     - 0
+     - not routed
+     - 29,573
+     - 5,619
+     - `Bank clock tree and global route`_
+   * - R2, F2
+     - arc_bank
+     - detailed route, fill, GDS
+     - +24.4
+     - 0
+     - -4.5 (FF)
+     - 0
+     - 0
+     - 29,573
+     - 5,618
+     - `Bank detailed route and finish`_
+   * - E1 to E10
+     - arc_bank
+     - routed ECO
+     - not finished
+     - not reached
+     - not reached
+     - not run
+     - DRT-1231
+     - not reached
+     - not reached
+     - `Bank detailed route and finish`_
+   * - T4
+     - arc_top
+     - global placement (fences)
+     - diverged
+     - not reached
+     - not reached
+     - not run
+     - not routed
+     - not reached
+     - not reached
+     - `Top placement`_
+   * - T5
+     - arc_top
+     - placement
+     - +30.8
+     - 0
+     - -8.8
+     - 951
+     - not routed
+     - 31,292
+     - 5,351
+     - `Top placement`_
+   * - T6
+     - arc_top
+     - placement
+     - +30.8
+     - 0
+     - -8.8
+     - 511
+     - not routed
+     - 31,292
+     - 5,351
+     - `Top placement`_
+   * - TC1
+     - arc_top
+     - clock tree
+     - -219.9
+     - -7,829.5
+     - -8.3 (FF)
+     - not run
+     - not routed
+     - 34,302
+     - 6,039
+     - `Top clock tree and routing`_
+   * - TG1
+     - arc_top
+     - global route
+     - failed on overflow
+     - not reached
+     - not reached
+     - 102
+     - not routed
+     - 34,302
+     - 6,039
+     - `Top clock tree and routing`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -135,3 +253,13 @@ expected at placement: they are input-port paths that the clock-tree stage repai
 .. include:: top_placement.rst
 
 .. include:: bank_clock_tree.rst
+
+.. include:: bank_routing.rst
+
+.. include:: bank_figures.rst
+
+.. include:: top_clock_tree.rst
+
+.. include:: signoff.rst
+
+.. include:: simulations.rst

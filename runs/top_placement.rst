@@ -60,11 +60,51 @@ fails if a kept name matches nothing).
 .. image:: arc_top_place.png
    :width: 480
 
-Still open: the 221 tiles of overflow in T3 belong to one net, bank 7's
-``ack_valid`` (``g_column[7].u_column.bank_ack_valid``), which is driven from near
-the acknowledgment pins under column 0 and whose buffer chain steps across banks 1
-and 2. The next fix is a placement region in the strip for each column's logic
-(``g_column[b]`` under its column), not yet run. The top's aspect is 1:1.50 against
-the specification's about 1:1.6, because the bank's outline (taller than planned,
-with 7,877 flops) sets the height. The trial route runs 10 iterations against the
-routing stage's 50, so it may understate the cost of that detour.
+T4 fenced each column's logic into the strip under its banks with regions of
+the global placer (``dbRegion`` and ``dbGroup``). The placer diverged at its first
+iteration (GPL-0304): the scan swap rebuilds every flop, and the rebuilt flops had
+left their groups, so the regions held almost no cells. With the groups kept, it
+stalled at an overflow of 1.39 in every region and diverged later (GPL-0305). The
+fences were dropped. T5 instead moves each column's cells into the strip under its
+banks after global placement (2,560 of 6,938 moved), and lets legalization and
+repair follow. It also leaves ``scan_enable`` free, so that its net is buffered,
+with the enable launched from a virtual shift clock (``constraints/arc_top.func.sdc``).
+
+T5's trial route overflowed 951 times, 221 tiles each on two nets: the ring hops
+from bank 7 to bank 6 and from bank 6 to bank 5, whose repair buffers had been
+legalized into the channels of the south row, so that each wire between two of them
+crossed a south-row bank with no layer running east. T6 lifts every buffer of a
+chain between north-row bank pins into the channel between the rows before
+legalization (261 buffers on 138 hops). Its trial route left 511 overflows, all in
+tiles of 1 to 8 on many nets, at the mouths of the channels between columns 0 and 1
+and between columns 2 and 3 (M6 221, M2 136, M4 99).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T5
+     - T6
+   * - Setup WNS at SS (ideal clocks)
+     - +30.8 ps
+     - +30.8 ps
+   * - Hold WNS (ideal clocks)
+     - -8.8 ps
+     - -8.8 ps
+   * - Trial global-route overflow
+     - 951
+     - 511
+   * - Placed cells
+     - 31,292
+     - 31,292
+   * - Buffers
+     - 10,685
+     - 10,685
+
+Setup fell from +51.0 ps (T3) to +30.8 ps, and buffers rose from 6,774 to 10,685,
+because the column registers now stand under their banks, far from the shared
+logic and the pins, and the 8,833-pin ``scan_enable`` net is buffered.
+
+Still open: the top's aspect is 1:1.50 against the specification's about 1:1.6,
+because the bank's outline (taller than planned, with 7,877 flops) sets the height.
+The trial route runs 10 iterations against the routing stage's 30.

@@ -30,3 +30,9 @@ set level(closed_layer) M8
 set level(scan_chains) [dict create \
     clk {{scan_in[5] scan_out[5]}} \
     ring_clk {{scan_in[4] u_bank0/scan_in[4]}}]
+
+# Leave the last global-route overflow to the detailed router
+# After 30 extra passes, 102 tiles still overflowed at the mouths of the channels
+# between columns 0 and 1 and between columns 2 and 3, on many nets, 1 to 7
+# tiles each.
+set level(global_overflow_allowed) 1

@@ -133,6 +133,6 @@ proc repair_hold {setup_margin hold_margin} {
 # The bank's repairs take fewer than 30 iterations. The top's clock-gate
 # enables miss by more than any repair can gain, and 450 such endpoints kept the
 # resizer busy for more than 20 minutes without progress.
-proc repair_setup {margin} {
-    repair_timing -setup -setup_margin $margin -max_iterations 500 -verbose
+proc repair_setup {margin args} {
+    repair_timing -setup -setup_margin $margin -max_iterations 500 -verbose {*}$args
 }

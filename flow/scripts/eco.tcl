@@ -98,20 +98,33 @@ puts "flow: [llength $slow_leaves] clock leaves split"
 
 # Repair slew and capacitance on the extracted wires
 # Scan links between clock-gate branches and the feeds of the memories' clock
-# buffers are the long nets that miss the 250 ps slew limit here.
-repair_design
+# buffers are the long nets that miss the 250 ps slew limit here. Every repair
+# keeps each cell's footprint: a locked cell resized to a wider one overlapped
+# its neighbour, and a scan flop so lost the only access point of its SE pin
+# (DRT-1231).
+repair_design -match_cell_footprint
 
 # Repair hold to a small margin and setup to none
 # A block's hold reads 4 to 6 ps worse in flat timing than alone, so the routed
 # block keeps 5 ps of hold.
 set hold_margin 5
 set setup_margin [stage_margin final setup]
-repair_setup $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+repair_setup $setup_margin -match_cell_footprint
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -match_cell_footprint -verbose
 set added [expr {[llength [$block getInsts]] - $before}]
 puts "flow: the ECO added $added cells"
 
-# Place the new cells around the locked ones, then free them all again
+# Place the new cells around the locked ones, a site clear of each neighbour,
+# then free them all again
+# Abutting a new cell, a scan flop's SE pin lost its only access point, and the
+# router stopped on it (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_cells [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -1,7 +1,7 @@
 # Finishing
 
 source flow/scripts/back_end.tcl
-load_back_end eco
+load_back_end route
 
 # Fill every gap in the rows, with the filler of each flavour in the block
 # Filler cells only: decap cells placed after routing can break spacing to wires.

@@ -31,8 +31,15 @@ proc set_layer_adjustments {} {
     }
 }
 
-# Run the global router, and fail on overflow
+# Run the global router, and fail on overflow unless the level leaves it to the
+# detailed router
 proc route_globally {report} {
+    global level
+    if {[info exists level(global_overflow_allowed)] && $level(global_overflow_allowed)} {
+        global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report -verbose
+        puts "flow: global route done with overflow allowed, see $report"
+        return
+    }
     if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report -verbose} message]} {
         fail "global route left overflow: $message (see $report)"
     }
@@ -92,7 +99,7 @@ if {$route_stage eq "global"} {
     estimate_parasitics -global_routing
     report_corners grt grt
     set channel [open $build_dir/reports/grt.rpt a]
-    puts $channel "overflow 0"
+    puts $channel "overflow [expr {[info exists level(global_overflow_allowed)] && $level(global_overflow_allowed) ? {allowed} : 0}]"
     close $channel
     save_checkpoint grt
     exit
