@@ -80,6 +80,9 @@ FLOW_COMMON := flow/scripts/setup.tcl flow/tech/libraries.tcl flow/tech/dont_use
 	flow/tech/clock_cells.tcl flow/tech/layer_rc.csv flow/tech/margins.csv
 OPENROAD_COMMON := $(FLOW_COMMON) flow/scripts/openroad.tcl
 RTL_FILES := $(wildcard rtl/*.sv)
+# The bank reads only its own sources (rtl/arc_bank.f), so that a change in the
+# top's RTL leaves the bank's results standing
+LEVEL_RTL_FILES = $(if $(filter arc_bank,$(1)),$(shell cat rtl/arc_bank.f) rtl/arc_bank.f,$(RTL_FILES))
 
 # Unpacked Liberty copies for Yosys and ABC
 $(TECH_DIR)/lib/stamp: flow/tech/libraries.tcl
@@ -89,7 +92,7 @@ $(TECH_DIR)/lib/stamp: flow/tech/libraries.tcl
 
 # Synthesis
 $(BUILD)/%/stamps/synth: FORCE
-	$(call hash_inputs,$(RTL_FILES) flow/scripts/synth.tcl flow/$*/config.tcl $(FLOW_COMMON),$(YOSYS_VERSION))
+	$(call hash_inputs,$(call LEVEL_RTL_FILES,$*) flow/scripts/synth.tcl flow/$*/config.tcl $(FLOW_COMMON),$(YOSYS_VERSION))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth $(TECH_DIR)/lib/stamp
 	$(call run_stage,$*,synth,yosys -c flow/scripts/synth.tcl)

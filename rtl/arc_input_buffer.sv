@@ -16,11 +16,12 @@ module arc_input_buffer #(
 
   logic             accept;
   logic             head_free;
-  logic             head_load;
+  logic             head_open;
   logic             head_clk;
   logic             spare_valid;
   logic             spare_valid_next;
   logic             spare_load;
+  logic             spare_open;
   logic             spare_clk;
   logic [WIDTH-1:0] spare_data;
 
@@ -29,8 +30,17 @@ module arc_input_buffer #(
   // stuck goes to the spare entry.
   assign accept = in_valid && in_ready;
   assign head_free = !head_valid || head_pop;
-  assign head_load = head_free && (spare_valid || accept);
   assign spare_load = accept && !head_free;
+
+  // Open the data clocks without in_valid
+  // The port's valid counts from the registers' mean clock arrival, later
+  // than the clock gates' own clock, so the gates open whenever a word could
+  // be taken: the head while it is free and a word is waiting or may arrive,
+  // the spare while it is ready and the head is held. A word loaded when none
+  // is taken is never valid, since head_valid and spare_valid follow only the
+  // words taken.
+  assign head_open = head_free && (spare_valid || in_ready);
+  assign spare_open = in_ready && !head_free;
 
   always_comb begin
     if (spare_valid) begin
@@ -58,7 +68,7 @@ module arc_input_buffer #(
   // Hold the head word
   arc_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load || !rst_n),
+    .enable      (head_open || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
@@ -74,7 +84,7 @@ module arc_input_buffer #(
   // Hold the spare word
   arc_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load || !rst_n),
+    .enable      (spare_open || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (spare_clk)
   );

@@ -1,7 +1,10 @@
 # Bank partition settings
 
 set level(top) arc_bank
-set level(rtl_files) [lsort [glob rtl/*.sv]]
+# The bank's own sources, listed once for synthesis and for make's input hash
+set file [open rtl/arc_bank.f]
+set level(rtl_files) [split [string trim [read $file]] "\n"]
+close $file
 set level(blackboxes) {}
 set level(kept_registers) {}
 set level(extra_lefs) {}

@@ -117,8 +117,18 @@ proc check_routed {} {
 # Nearly every scan input misses the stage's margin, because the chains are
 # stitched by location across clock gate branches. At that margin they took
 # 6,213 hold buffers at the clock tree stage, and the block no longer routed.
+# The head of each chain keeps the full margin: it is fed from a scan_in port,
+# whose zero minimum input delay counts from the mean register arrival, and
+# at no margin it missed hold by 12.4 ps after extraction (bank sign-off S1).
 proc repair_hold {setup_margin hold_margin} {
-    set scan_inputs [get_pins -quiet */SI]
+    set scan_inputs {}
+    set heads [chain_heads]
+    foreach pin [get_pins -quiet */SI] {
+        if {[lsearch -exact $heads [get_full_name $pin]] < 0} {
+            lappend scan_inputs $pin
+        }
+    }
+    puts "flow: [llength $heads] scan chain heads keep the hold margin of $hold_margin ps"
     if {[llength $scan_inputs] > 0} {
         set_false_path -hold -to $scan_inputs
     }
@@ -127,6 +137,37 @@ proc repair_hold {setup_margin hold_margin} {
         unset_path_exceptions -hold -to $scan_inputs
         repair_timing -hold -setup_margin $setup_margin -hold_margin 0 -max_buffer_percent 40 -verbose
     }
+}
+
+# Scan inputs fed from a scan_in port, through buffers and delay cells only
+proc chain_heads {} {
+    set heads {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {![string match scan_in* [$port getName]] || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$port getNet]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend heads [$inst getName]/SI
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend nets [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $heads
 }
 
 # Repair setup to a margin, with the resizer's effort capped

@@ -63,8 +63,14 @@ if {[info commands before_tree] ne {}} {
     before_tree
 }
 repair_clock_inverters
+# Leaf clusters of at most 16 sinks within 20 um
+# With the builder's own cluster size and diameter, leaves of 10 to 17 fence
+# flops along one row reached 101 ps of clock slew at TT behind the largest
+# buffer, against sign-off's 60 ps: the leaf's wire, not its drive, set the
+# slew (bank sign-off S1).
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+    -repair_clock_nets
 set block [ord::get_db_block]
 set clock_buffer_count 0
 foreach inst [$block getInsts] {

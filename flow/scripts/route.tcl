@@ -72,8 +72,10 @@ if {$route_stage eq "global"} {
     puts [format "flow: before repair at global route, setup %.1f ps, hold %.1f ps" \
         [sta::worst_slack -max] [sta::worst_slack -min]]
 
-    # Repair slew and capacitance on the routed wires
-    repair_design
+    # Repair slew and capacitance on the routed wires, slew to 15% below the limit
+    # Scan links between clock-gate branches passed at global route and reached
+    # 282 ps at SS after extraction, against 250 (bank sign-off S1).
+    repair_design -slew_margin 15
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
