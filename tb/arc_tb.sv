@@ -26,7 +26,12 @@ module arc_tb;
   logic clk = 0;
   logic ring_clk = 0;
   logic rst_n = 0;
-  logic ring_rst_n = 0;
+  // The ring reset starts high and falls in power_up, before the first ring_clk
+  // edge: the interface counts the ring's quiet edges from that fall, and the
+  // top's synchronizer asserts on it. Low from time 0, it gave the simulated
+  // synchronizer no edge, and the quiet check then depended on the flops'
+  // random start values (gate-level run of the final bank, seed 3).
+  logic ring_rst_n = 1;
 
   // Design ports
   logic         request_valid = 0;

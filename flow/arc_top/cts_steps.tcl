@@ -331,6 +331,11 @@ proc after_tree {} {
     set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     estimate_parasitics -placement
 
+    # Bring the registers behind early clock gates level with the rest
+    report_gates $::build_dir/reports/cts_gates_built.rpt
+    level_gated_branches
+    estimate_parasitics -placement
+
     # Read the insertion delay of each bank clock pin from the views, the middle of its range
     set insertion [dict create]
     foreach corner $back_end_corners {
@@ -566,7 +571,164 @@ proc after_tree {} {
             }
         }
     }
+    report_gates $::build_dir/reports/cts_gates.rpt
     if {$misses > 0} {
         fail "$misses banks are more than $bank_skew_limit ps from their strip registers at SS"
     }
+}
+
+# Registers behind each clock gate of a clock, from the tree's nets:
+# {gate {clock_pin ...}}, the innermost gate of each register
+proc gated_registers {clock} {
+    set found [dict create]
+    set latencies [::clock_arrival::latencies [list arc_bank]]
+    if {![dict exists $latencies $clock]} {
+        fail "no register on $clock"
+    }
+    dict for {pin corners} [dict get $latencies $clock] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set gate {}
+        foreach ancestor [lreverse [clock_ancestors $net]] {
+            set driver [$ancestor getFirstOutput]
+            if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [[$driver getInst] getName]
+                break
+            }
+        }
+        if {$gate ne {}} {
+            dict lappend found $gate $pin
+        }
+    }
+    return $found
+}
+
+# Write the clock arrival at SS of every gate of clk, of the registers behind
+# it, and of all registers
+proc report_gates {path} {
+    set latencies [dict get [::clock_arrival::latencies [list arc_bank]] clk]
+    set all [lmap {pin corners} $latencies {dict get $corners SS}]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e12}]
+    set channel [open $path w]
+    puts $channel [format "mean clk arrival of %d registers at SS: %.1f ps" [llength $all] $mean]
+    puts $channel [format "%-50s %6s %9s %9s %9s" gate regs gate_ps regs_ps offset_ps]
+    dict for {gate pins} [gated_registers clk] {
+        set at [dict get [pin_arrival [get_pins $gate/CLK] clk] SS]
+        set values [lmap pin $pins {dict get [pin_arrival $pin clk] SS}]
+        set behind [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $channel [format "%-50s %6d %9.1f %9.1f %9.1f" $gate [llength $pins] $at $behind [expr {$behind - $mean}]]
+    }
+    close $channel
+}
+
+# Branch buffer above a chain of clock nets, which a gate keeps when it moves,
+# since the banks are balanced against the registers of their branch
+proc branch_of {chain} {
+    foreach net $chain {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match clkbuf_branch_* [[$driver getInst] getName]]} {
+            return [[$driver getInst] getName]
+        }
+    }
+    return {}
+}
+
+# Hang each early clock gate of clk higher on the register tree
+# The tree builder clocks the gates like the registers and builds a subtree
+# below each, and the registers behind a gate are then a gate and a subtree
+# later than the gate's own clock. Where they still arrive more than
+# gate_level_tolerance before the mean of all registers, the gate's clock pin
+# moves, through a buffer at the gate, to the ungated clock net within
+# gate_reach um whose arrival brings them nearest the mean. A gate whose
+# registers are late stays, since no net is earlier than its own.
+set gate_level_tolerance 20.0
+set gate_reach 80.0
+proc level_gated_branches {} {
+    global gate_level_tolerance gate_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies [list arc_bank]] clk]
+    set all [lmap {pin corners} $latencies {dict get $corners SS}]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e12}]
+
+    # Ungated clk nets below the branch level, with the arrival at their driver
+    set upper {}
+    foreach name {clkbuf_trunk} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "no $name in the tree"
+        }
+        lappend upper [[buffer_input $inst] getNet] [[$inst getFirstOutput] getNet]
+    }
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [lsearch -exact $upper $net] >= 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+                || [string match clkbuf_bank* [[$driver getInst] getName]]} {
+            continue
+        }
+        set chain [clock_ancestors $net]
+        if {[[lindex [[lindex $chain 0] getBTerms] 0] getName] ne "clk"} {
+            continue
+        }
+        set gated 0
+        foreach ancestor $chain {
+            set ancestor_driver [$ancestor getFirstOutput]
+            if {$ancestor_driver ne "NULL" && [string match ICG* [[[$ancestor_driver getInst] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+        if {$gated} {
+            continue
+        }
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set arrival [dict get [pin_arrival $pin clk] SS]
+        lassign [[$driver getInst] getLocation] x y
+        lappend candidates [list $net $arrival $x $y [branch_of $chain]]
+    }
+    puts "flow: [llength $candidates] ungated clk nets below the trunk"
+
+    set moved 0
+    set index 0
+    dict for {gate pins} [gated_registers clk] {
+        set gate_pin [get_pins $gate/CLK]
+        set at [dict get [pin_arrival $gate_pin clk] SS]
+        set behind [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get [pin_arrival $pin clk] SS}]] / [llength $pins]}]
+        if {$behind >= $mean - $gate_level_tolerance} {
+            continue
+        }
+        # The buffer at the gate adds about a stage of the trunk cell
+        set target [expr {$mean - ($behind - $at) - 25.0}]
+        set inst [$block findInst $gate]
+        lassign [$inst getLocation] gate_x gate_y
+        set branch [branch_of [clock_ancestors [[$inst findITerm CLK] getNet]]]
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y candidate_branch
+            if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach * $dbu || $arrival <= $at
+                    || $candidate_branch ne $branch} {
+                continue
+            }
+            if {$best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best $candidate
+            }
+        }
+        if {$best eq {}} {
+            puts [format "flow: gate %s registers %.1f ps early, no later net within %.0f um" $gate [expr {$mean - $behind}] $gate_reach]
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        insert_clock_buffer [lindex $best 0] [list $iterm] BUFx4_ASAP7_75t_L clkbuf_gate_[incr index] \
+            [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu + 0.27}]
+        incr moved
+        puts [format "flow: gate %s (%d registers, %.1f ps early) hung on %s at %.1f ps for %.1f" $gate [llength $pins] \
+            [expr {$mean - $behind}] [[lindex $best 0] getName] [lindex $best 1] $target]
+    }
+    detailed_placement
+    puts "flow: $moved clk gates hung higher on the register tree"
 }

@@ -156,8 +156,44 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 puts "flow: $touched nets rerouted"
+# Route in detail; a pin that the router finds without an access point
+# (DRT-1231) has its net's wires and those of every net on its cell destroyed,
+# and the route runs again, at most three times
 set drc_report $build_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} {
+        set routed 1
+        break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        fail "the ECO's detailed route stopped: $message"
+    }
+    regsub -all {\\} $pin_name {} pin_name
+    set cell_name [file dirname $pin_name]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+        fail "the ECO's detailed route names $pin_name, whose cell is not in the database"
+    }
+    puts "flow: attempt $attempt stopped on $pin_name ([[$inst getMaster] getName], [$inst getPlacementStatus] at [$inst getLocation]): $message"
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "flow: wires of $cleared nets on [$inst getName] destroyed"
+}
+if {!$routed} {
+    write_db $build_dir/eco_failed.odb
+    fail "the ECO's detailed route stopped three times on pins without access points"
+}
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
     write_db $build_dir/eco_failed.odb
