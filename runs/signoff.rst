@@ -58,3 +58,52 @@ The fixes that followed, in the flow of the next pass: hold repair keeps the sta
 margin at each chain head, the tree builder's leaf clusters are capped at 16 sinks
 within 20 um, and the global-route stage repairs slew to 15% below the limit. The
 static drop has no fix yet.
+
+S2, bank, run F3
+~~~~~~~~~~~~~~~~
+
+S2 ran on the bank of run F3 (RTL of ``aad5ebd``, flow of ``3a6c0c1``), with six
+cores beside the top's runs, in 20 minutes. It ended FAIL: the four open items of S1
+remain open with new figures, and the gate-level simulation of the final netlist
+failed in all twelve tests with the third random start::
+
+    OPEN  electrical   17 of 19 items passed, 227 s
+            fail slew/func/SS: 12 pins over; worst ack_in_psn[17]$_DFF_P_/D 0.2578 ns (at most 0.25)
+    OPEN  slack        32 of 36 items passed, 228 s
+            fail hold/func/SS: -0.003338 ns (at least 0), scan_in[3] to u_fence.fence_psn[2879]$_DFF_P_/SI
+            fail hold/func/FF: -0.003654 ns (at least 0), u_inflight.entry_psn[464]$_DFF_P_/QN to u_inflight.entry_way[109]$_DFF_P_/SI
+    OPEN  clocks       14 of 16 items passed, 656 s
+            fail slew/func/TT: 121.63 ps (at most 60), ack_in_psn[7]$_DFF_P_/CLK; 23 of 7877 pins over
+    FAIL  gatesim      12 of 24 items passed, 1009 s
+            fail final/test=ring_reset: fails from seed3: ... ERROR: cycle 23: ring_out_valid high during the ring reset
+    OPEN  ir           0 of 2 items passed, 1068 s
+            fail drop/VDD: 1.1747 % (at most 0.5), 8.22 mV at clkbuf_sram_45994 (90.45, 142.29)
+            fail drop/VSS: 1.0844 % (at most 0.5), 7.59 mV at clkbuf_sram_35993 (60.75, 142.02)
+    PASS  mutants      2 of 2 items passed, 1192 s
+
+Every other check passed, DRC and LVS among them. The gate-level failure came from the
+bench, not the netlist: the bench held ``ring_rst_n`` low from time 0, so the top's
+synchronizer, modelled with an edge-triggered asynchronous reset, saw no falling edge
+and came out of its random start value only at the first ``ring_clk`` edge. The
+interface counts the ring's quiet edges from the reset's fall, and in silicon the
+asynchronous reset acts on its level. With the third random start the last bank's
+frame register then still held a frame at the third edge. The bench now drives the
+ring reset high at time 0 and low 0.1 ns later, before the first ``ring_clk`` edge,
+so the count starts at a real fall (commit ``6923fb1``).
+
+S3, bank, run F3, with the bench's ring reset falling at power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S3 ran on the same database as S2 with the bench of commit ``6923fb1`` and the
+pending rows of S2, with ``--record``; its figures are the bank's rows of
+``runs/signoff.csv``::
+
+    PASS  gatesim      24 of 24 items passed, 989 s
+    SIGNOFF OPEN arc_bank (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+The gate-level runs of the final netlist now pass with every random start. The four
+open items are those of S2, with the same figures, each with its row in
+``signoff/pending``: hold -3.3 ps at SS and -3.7 ps at FF, clock slew 121.6 ps at TT,
+12 pins of data slew up to 257.8 ps at SS, and a static drop of 1.17%. Setup is
++14.5 ps at SS, power 62.1 mW, and DRC and LVS pass. The bank is therefore not signed
+off.

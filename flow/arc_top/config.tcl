@@ -36,3 +36,9 @@ set level(scan_chains) [dict create \
 # between columns 0 and 1 and between columns 2 and 3, on many nets, 1 to 7
 # tiles each.
 set level(global_overflow_allowed) 1
+
+# Repair at global route on placement estimates
+# With global-route parasitics every repeater reran the global router over the
+# whole top, and repair_design repaired no net in 30 minutes (run TG3). The
+# report of the stage still reads the global routes.
+set level(grt_repair_wires) placement

@@ -65,30 +65,52 @@ if {$route_stage eq "global"} {
     }
     puts "flow: non-default rules taken off $ndr_nets clock nets"
 
-    # Route globally
-    set_layer_adjustments
-    route_globally $build_dir/reports/grt_congestion.rpt
-    estimate_parasitics -global_routing
-    puts [format "flow: before repair at global route, setup %.1f ps, hold %.1f ps" \
-        [sta::worst_slack -max] [sta::worst_slack -min]]
-
-    # Repair slew and capacitance on the routed wires, slew to 15% below the limit
-    # Scan links between clock-gate branches passed at global route and reached
-    # 282 ps at SS after extraction, against 250 (bank sign-off S1).
-    repair_design -slew_margin 15
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
-
-    # Repair setup and hold to the stage's margins
-    estimate_parasitics -global_routing
+    # Route globally, then repair on the global routes, or at a level that sets
+    # level(grt_repair_wires) to placement, repair on placement estimates and
+    # route globally only then
+    # With global-route parasitics, every repeater reroutes its net through the
+    # whole global router; on the top, with its congested channel mouths,
+    # repair_design then repaired no net in 30 minutes (run TG3). Repaired on
+    # placement estimates, the incremental global route of the changed nets
+    # took longer than the whole first route (over 25 minutes, run TG5), so
+    # such a level is routed once, after the repairs.
     set setup_margin [stage_margin grt setup]
     set hold_margin [stage_margin grt hold]
-    repair_setup $setup_margin
-    repair_hold $setup_margin $hold_margin
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+    set_layer_adjustments
+    if {[info exists level(grt_repair_wires)] && $level(grt_repair_wires) eq "placement"} {
+        estimate_parasitics -placement
+        puts [format "flow: before repair on placement estimates, setup %.1f ps, hold %.1f ps" \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+        repair_design -slew_margin 15
+        detailed_placement
+        estimate_parasitics -placement
+        repair_setup $setup_margin
+        repair_hold $setup_margin $hold_margin
+        detailed_placement
+        route_globally $build_dir/reports/grt_congestion.rpt
+    } else {
+        route_globally $build_dir/reports/grt_congestion.rpt
+        estimate_parasitics -global_routing
+        puts [format "flow: before repair at global route, setup %.1f ps, hold %.1f ps" \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+
+        # Repair slew and capacitance on the routed wires, slew to 15% below the
+        # limit
+        # Scan links between clock-gate branches passed at global route and
+        # reached 282 ps at SS after extraction, against 250 (bank sign-off S1).
+        repair_design -slew_margin 15
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
+
+        # Repair setup and hold to the stage's margins
+        estimate_parasitics -global_routing
+        repair_setup $setup_margin
+        repair_hold $setup_margin $hold_margin
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+    }
     check_placement -verbose
     global_connect
     check_supplies
