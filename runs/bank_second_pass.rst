@@ -147,3 +147,12 @@ it. The fitted per-layer values (``rc_correlation.txt``) move the medians within
 but leave the 95th percentiles between 34% and 63%, so a single capacitance per unit
 length does not describe these nets; the pre-route table stays as it is, and the
 limit is open.
+
+Static drop. Sign-off feeds the bank over its 26 M6 pin shapes, the straps from y 2.9
+to y 138.2 um. The drop map of S3 (``ir/VDD.voltage.csv`` in the sign-off folder) puts
+every cell above 6 mV in the two rows at y 140.7 and 142.3 um, above the last strap,
+and within those rows in the channels between the north-row memories (x 20 to 25, 55
+to 60 and 85 to 90 um), where the memory clock buffers stand: 8.22 mV at
+``clkbuf_sram_45994``, 8.15 mV at ``clkbuf_sram_35993``, 7.16 mV at
+``clkbuf_sram_05990``. Elsewhere the drop stays under 4 mV. The fix is a strap at the
+bank's north edge, which the next pass of the bank grid is to add.

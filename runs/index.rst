@@ -18,8 +18,12 @@ the bank). T5 and T6 ran through ``make`` with the flow of ``5ed650f``. The bank
 ECO runs and the top's runs from TC1 on ran the stage scripts directly, with the
 environment that ``make`` gives them, because a change to a shared stage script
 makes ``make`` rerun both levels from that stage; their scripts are those of commit
-``1d2ac49`` and the commit that follows it. Placement rows give hold with ideal
-clocks at SS, the clock-tree and route rows hold at FF.
+``1d2ac49`` and the commit that follows it. The second pass, on a new machine with
+an empty ``build/``, took the bank through ``make`` with the flow of ``3a6c0c1``
+(B6 to F3) and the top, on the RTL of ``3a6c0c1``, through ``make`` up to its clock
+tree (T7, TC2) and with the stage scripts of ``520c854`` run directly after it.
+Placement rows give hold with ideal clocks at SS, the clock-tree and route rows hold
+at FF.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +248,116 @@ clocks at SS, the clock-tree and route rows hold at FF.
      - 34,302
      - 6,039
      - `Top clock tree and routing`_
+   * - B6
+     - arc_bank
+     - placement
+     - +93.7
+     - 0
+     - -9.0
+     - 0
+     - not routed
+     - 25,945
+     - 4,776
+     - `Bank, second pass to GDS`_
+   * - C8
+     - arc_bank
+     - clock tree
+     - +18.3
+     - 0
+     - +0.2 (FF)
+     - not run
+     - not routed
+     - 29,524
+     - 5,610
+     - `Bank, second pass to GDS`_
+   * - G7
+     - arc_bank
+     - global route
+     - +22.8
+     - 0
+     - +0.1 (FF)
+     - 0
+     - not routed
+     - 29,626
+     - 5,619
+     - `Bank, second pass to GDS`_
+   * - R3, F3
+     - arc_bank
+     - detailed route, fill, GDS
+     - +13.5
+     - 0
+     - -3.7 (FF)
+     - 0
+     - 0
+     - 29,626
+     - 5,619
+     - `Bank, second pass to GDS`_
+   * - E11
+     - arc_bank
+     - routed ECO, then finish
+     - +8.1
+     - 0
+     - -32.3 (FF)
+     - not run
+     - 0
+     - 29,835
+     - not reported
+     - `Bank, second pass to GDS`_
+   * - T7
+     - arc_top
+     - placement
+     - +13.6
+     - 0
+     - -9.0
+     - 184
+     - not routed
+     - 31,615
+     - 5,385
+     - `Top, second pass to GDS`_
+   * - TC2
+     - arc_top
+     - clock tree
+     - -75.5
+     - -5,348.0
+     - -4.8 (FF)
+     - not run
+     - not routed
+     - 34,928
+     - 6,105
+     - `Top, second pass to GDS`_
+   * - T8, TC3
+     - arc_top
+     - clock tree, per-group core resets (not taken)
+     - -75.9
+     - -4,545.8
+     - -22.9 (FF)
+     - not run
+     - not routed
+     - 34,207
+     - 6,029
+     - `Top, second pass to GDS`_
+   * - TG3 to TG5
+     - arc_top
+     - global route
+     - stopped or crashed
+     - not reached
+     - not reached
+     - 109 (TG3)
+     - not routed
+     - not reached
+     - not reached
+     - `Top, second pass to GDS`_
+   * - TG6
+     - arc_top
+     - global route
+     - -363.2
+     - -55,159.6
+     - -55.2 (FF)
+     - 187
+     - not routed
+     - 35,522
+     - 6,181
+     - `Top, second pass to GDS`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -259,6 +373,10 @@ expected at placement: they are input-port paths that the clock-tree stage repai
 .. include:: bank_figures.rst
 
 .. include:: top_clock_tree.rst
+
+.. include:: bank_second_pass.rst
+
+.. include:: top_second_pass.rst
 
 .. include:: signoff.rst
 
