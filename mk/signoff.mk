@@ -27,8 +27,21 @@ handoff: $(BUILD)/arc_top/final.gds $(BANK_VIEWS)/arc_bank.lef
 signoff-bank: $(BUILD)/arc_bank/final.gds $(BUILD)/arc_bank/synth.v
 	signoff run signoff/arc_bank.toml -j $(SIGNOFF_JOBS) --record
 
-signoff-top: $(BUILD)/arc_top/final.gds $(BUILD)/arc_top/synth.v $(BANK_VIEWS)/arc_bank.lef
+signoff-top: $(BUILD)/arc_top/final.gds $(BUILD)/arc_top/synth.v $(BANK_VIEWS)/arc_bank.lef bump-plan-check
 	signoff run signoff/arc_top.toml -j $(SIGNOFF_JOBS) --record
+
+# The committed bump plan must be the one that the top's grid gives
+# A plan from an older grid put its sources beside the M9 straps, and sign-off's
+# drop analysis stopped on them (sign-off ST1).
+.PHONY: bump-plan-check
+bump-plan-check: $(BUILD)/arc_top/pdn.odb
+	@mkdir -p $(BUILD)/bump_plan
+	@BUMP_DB=$(BUILD)/arc_top/pdn.odb BUMP_OUT=$(BUILD)/bump_plan/arc_top.bumps.toml \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/bump_plan.tcl > $(BUILD)/bump_plan/bump_plan.log 2>&1 \
+	  || { cat $(BUILD)/bump_plan/bump_plan.log; exit 1; }
+	@if ! cmp -s $(BUILD)/bump_plan/arc_top.bumps.toml signoff/arc_top.bumps.toml; then \
+	  echo "make: signoff/arc_top.bumps.toml differs from the plan of the top's grid; run make bump-plan"; exit 1; fi
+	@echo "make: the committed bump plan matches the top's grid"
 
 # The project's own checks on the finished levels
 SIGNOFF_SCRIPTS := scan-flush-bank scan-flush-top reset-sim-bank reset-sim-top \

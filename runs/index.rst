@@ -358,6 +358,17 @@ at FF.
      - 35,522
      - 6,181
      - `Top, second pass to GDS`_
+   * - TR1, TF1
+     - arc_top
+     - detailed route, fill, GDS
+     - -391.6
+     - -60,594.9
+     - -58.0 (FF)
+     - 187
+     - 0
+     - 35,522
+     - 6,181
+     - `Top, second pass to GDS`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

@@ -107,3 +107,54 @@ open items are those of S2, with the same figures, each with its row in
 12 pins of data slew up to 257.8 ps at SS, and a static drop of 1.17%. Setup is
 +14.5 ps at SS, power 62.1 mW, and DRC and LVS pass. The bank is therefore not signed
 off.
+
+ST1, top, run TF1
+~~~~~~~~~~~~~~~~~
+
+ST1 is the first sign-off run of the top, on the database of run TF1 with the bank of
+run F3 (its final views, GDS and sign-off S3), in both modes, with eight cores and
+``--record``. Its lines for the checks that did not pass::
+
+    FAIL  equiv        5 of 6 items passed, 136 s
+            fail macros: 1 of 1872 macro inputs differ from the synthesised netlist: u_bank0/scan_in[4]
+    FAIL  rtl          5 of 6 items passed, 355 s
+            fail macros: 1 of 1872 macro inputs differ from the RTL: u_bank0/scan_in[4]
+    ERROR ir           0 of 2 items passed, 1037 s
+            error drop/VDD: power.sources: ['M9', 27.76, 6.04] lies on no wire of VDD
+    FAIL  macros       6 of 7 items passed, 1272 s
+            fail lef/arc_bank: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    FAIL  electrical   7 of 19 items passed, 1396 s
+            fail slew/func/SS: 1993 pins over; worst wire27422/A 0.6761 ns (at most 0.25), wire27426/A 0.6583 ns (at most 0.25)
+            fail capacitance/func/SS: 1 pins over; worst _28117_/Y 25.74 fF (at most 23.04)
+    FAIL  slack        27 of 36 items passed, 1397 s
+            fail setup/func/SS: -0.39155 ns (at least 0), g_column[4].u_column.u_answer_fifo.count[1]$_SDFFE_PN0P_/QN to replay_data[86]$_DFF_P_/D; 462 of 19600 endpoints miss
+            fail output_setup/func/SS: -0.007963 ns (at least 0), u_bank4/scan_out[3] to scan_out[3]
+            fail hold/func/SS: -0.11147 ns (at least 0), bank_request_data[136]$_DFF_P_/QN to g_column[3].u_column.u_answer_fifo.entry[713]$_DFF_P_/SI; 256 of 19597 endpoints miss
+            fail hold/func/FF: -0.058014 ns (at least 0), ...; 283 of 19597 endpoints miss
+    FAIL  clocks       11 of 16 items passed, 1788 s
+            fail port_skew/func/SS/clk: 0.14607 ns (at most 0.05), u_insert_buffer.spare_data[68]$_DFF_P_/CLK at 0.7607, mean 0.9068; 450 of 572 port registers over
+            fail slew/func/TT: 244.43 ps (at most 60), u_ring_node.frame_valid$_SDFF_PN0_/CLK; 121 of 8837 pins over
+    FAIL  lvs          6 of 7 items passed, 2150 s
+            fail shorts: 4 shorts: net24344 to net24560 to the inside of u_bank1, ... to the inside of u_bank0
+    FAIL  routing      5 of 6 items passed, 2817 s
+            fail top_layer: 543 nets above M7: _00022_ on M8 at 415.056 55.156 um, ...
+
+Design, bench (all sixteen items), coverage, mutants, gate-level simulation of both
+netlists, size, structure, crossings, placement, grid, power, parasitics, corners,
+constraints, exceptions and SDC passed. Each miss stands in ``signoff/pending`` with
+its figure and cause. Four of them come from the flow rather than from timing:
+
+* The static-drop check stopped because the committed bump plan came from an older
+  top grid, whose M9 straps stood elsewhere. ``make bump-plan`` regenerated it from
+  the top's grid of this pass, and ``make signoff-top`` now checks first that the
+  committed plan matches (``bump-plan-check``, seen to fail on the old plan). The
+  drop check alone, rerun with its own output folder on the same database, then
+  judged the grid: 5.30% on VDD and 6.86% on VSS, against 2%.
+* The top was floorplanned and placed against the bank's early LEF, whose
+  obstructions, bloated to the occupied area at placement, end 0.65 um below those of
+  the finished bank. The routers then used that band at the north edge of the south
+  banks, which gave the four shorts into banks 0 to 3 and the LEF differences.
+* The detailed router used M8, which the flow opens with no global-route capacity
+  so that M7 stays open over the south row.
+* The ``ring_clk`` chain enters bank 0 through the top's own flops, so stitching
+  rewires ``u_bank0/scan_in[4]``; ``[[inserted]]`` takes top ports only.

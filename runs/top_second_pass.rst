@@ -120,3 +120,78 @@ with single buffer stages of 120 and 225 ps where the select lines cross the str
 and with its capture register clocked 172 ps before its launch register. The
 estimate at placement does not see these wires, so the repair there could not
 answer them.
+
+Detailed route and finish, TR1 and TF1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TR1 routed TG6 in detail with eight threads in 68 minutes and left no violation; the
+router's passes left 19,002, 4,803, 3,805, 234, 12, 4, 3, 3 and 0::
+
+    [INFO DRT-0267] cpu time = 07:40:23, elapsed time = 01:04:32, memory = 13906.65 (MB), peak = 16134.91 (MB)
+    flow: wrote build/arc_top/route.odb
+
+TF1 filled the rows, extracted the wires, merged the bank's GDS of F3 into the top's
+and wrote the picture ``runs/arc_top_final.png`` (4 minutes)::
+
+    flow: final SS setup_wns -391.6 setup_tns -60594.9 hold_wns -111.5 hold_tns -12418.5
+    flow: final FF setup_wns 52.3 setup_tns 0.0 hold_wns -58.0 hold_tns -5063.4
+
+The extracted wires confirm what TG6 read on its global routes: the merge path
+misses by 391.6 ps at SS. The worst hold path at SS and FF is a scan link into an
+answer-FIFO entry of column 3, whose clock arrives at 1,134.3 ps against 866.3 ps at
+the launching flop: the moved clock gates of the answer FIFOs drive their registers
+from a buffer at the gate, whose input wire reaches back up to 80 um to the chosen
+net, and the routed wire is slower than the placement estimate that chose it.
+
+The project's own scripts on TF1, each in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - TF1
+     - Limit
+   * - SLVT share
+     - 2,380 of the top's 35,522 cells (6.70%); 3,596 of 272,530 with its banks (1.32%)
+     - at most 32%, passes
+   * - ``clk`` register arrival at SS
+     - 805.9 to 1,139.0 ps (spread 333.0 ps)
+     - none
+   * - ``clk`` register arrival at FF
+     - 494.0 to 705.7 ps (spread 211.8 ps)
+     - none
+   * - Stage margins, setup at SS
+     - placement -13.0, clock tree -75.5, global route -363.2, final -391.6 ps
+     - the stage's margin
+   * - Margin check
+     - fails: 613 endpoints fail at the end, 578 of them passed at placement or after
+       the tree with their margin
+     - none hidden
+   * - RC correlation
+     - medians -7.7% to +42.6% (M7), 95th percentiles 31.9% to 74.7%; fails on every
+       layer
+     - median within 5%, 95th percentile within 15%
+   * - Scan shift flush, final netlists of both levels
+     - 6 chains, 72,233 bits, passes
+     - every bit through every chain
+   * - Four-state reset, final netlists of both levels
+     - 13,649 signals in 18 groups known in all 1,100 cycles, passes
+     - no control output or valid bit unknown
+
+The margin check shows the estimate's blind spot at this level: the placement
+estimate gave the merge path and the strip's long select lines positive slack, and
+only the global routes showed them.
+
+Flat timing (``make flat-timing``) read both levels' final netlists and extracted
+wires, one session for each corner, with the bank's Liberty view in a session of its
+own for comparison::
+
+    func_SS   FLAT TIMING FAIL: setup WNS -391.6 ps with 423 failing endpoints; hold WNS -151.8 ps with 437 failing endpoints; 5301 boundary pairs over the skew limit of 15 ps
+    func_FF   FLAT TIMING FAIL: hold WNS -59.2 ps with 427 failing endpoints; 2894 boundary pairs over the skew limit of 15 ps
+
+At SS the mean ``clk`` arrival at the registers is 906.8 ps at the top and 819.5 to
+959.9 ps in the eight banks, so the bank offsets that TC2 balanced to within 28 ps on
+placement estimates reach up to 87 ps once routed, and the boundary pairs of DR-8 miss
+the 15 ps budget on both sides of every bank edge. Flat hold is 40 ps worse than the
+top's own figure with the bank's view (-151.8 against -111.5 ps at SS), on paths out of
+bank 3 into the strip.

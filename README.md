@@ -7,77 +7,100 @@ replay of its stored result and never executes twice. The top (`arc_top`) steers
 requests by source to eight identical bank partitions (`arc_bank`, hardened) and
 merges their answers. Each bank holds four 256x64 result memories, four 256x34 tag
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
-in-flight table, a per-source RETRY fence and a register-ring node. The block runs
-at 1.0 GHz in the ASAP7 kit and takes one request per cycle.
+in-flight table, a per-source RETRY fence and a register-ring node. It is designed
+for 1.0 GHz in the ASAP7 kit and one request per cycle; the bank meets that clock,
+the top does not yet (see below).
 
-<img src="runs/arc_bank_final.png" width="300" alt="arc_bank routed and filled, run F2">
-<img src="runs/arc_top_place.png" width="420" alt="arc_top placed, run T6">
+<img src="runs/arc_bank_final.png" width="300" alt="arc_bank routed and filled, run F3">
+<img src="runs/arc_top_final.png" width="420" alt="arc_top routed and filled, run TF1">
 
-The pictures are the bank routed and filled (run F2) and the placed top (run T6,
-banks shown by their abstracts, the top's logic in the south strip).
+The pictures are the bank routed and filled (run F3) and the top routed and filled
+(run TF1, banks shown by their abstracts, the top's logic in the south strip).
 
 ## Status
 
-The figures below come from the RTL of commit `aad5ebd` and the flow of commits
-`6623f8c` to `1d2ac49` on top of it, as each run record in `runs/` states. The bank
-has been taken to GDS (runs B5, C7, G6, R2, F2) and through a full sign-off run,
-which fails on four checks that stand in `signoff/pending`. The top has its clock
-tree and is in global routing. It has not been routed in detail, streamed or
-signed off, so nothing is signed off yet, and the RTL is not frozen.
+Both levels have been taken from synthesis to GDS in this pass and run through
+`signoff` in both modes, and nothing is signed off. The bank (runs B6 to F3, RTL of
+commit `aad5ebd`, flow of `3a6c0c1`) ends OPEN in sign-off S3: every check passes
+but four, each with its row in `signoff/pending`. The top (runs T7 to TF1, RTL of
+`3a6c0c1`, placed and given its tree through `make`, routed and finished with the
+stage scripts of `520c854` run directly) misses setup by 391.6 ps and hold by
+111.5 ps, and its sign-off ST1 fails; its misses are listed in `signoff/pending`
+too. The RTL is not frozen: the top's worst paths run through the answer FIFOs'
+read multiplexers into the merge in one cycle, which calls for an RTL change at
+the FIFOs' read side (see Closed and open).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +24.4 ps setup at SS after extraction | run F2, sign-off S1 |
-| Core clock, top | 1.0 GHz at SS | -219.9 ps setup after the clock tree, open | run TC1 |
-| Lookup latency | at most 10 cycles | 9 cycles | sign-off S1, bench `test=latency` |
-| Request rate | at least 0.99 a cycle | 1.0 | sign-off S1, bench `test=workload` |
-| Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 20,604 top synthesized (207,468); 29,573 placed a bank, 34,302 top | runs F2, TC1 |
-| SRAM macros | 72 | 72 | runs F2, T6 |
-| SLVT share | at most 32% | bank 0.62%, top 0.4% | `make figures` on F2, run T6 |
-| Bank utilization | 54% at start | 60.4% (cells and macros over core), 48.5% (cells over rows) | `make figures` on F2 |
-| Top aspect | about 1:1.6 | 1:1.50 (546.48 x 365.04 um), open | run T6 |
-| Channels | at most 12 um | 11.664 um and 10.8 um | run T6 |
-| Global-route overflow | 0 | bank 0; top 102 after 30 passes, open | runs G6, TG1 |
-| DRC | 0 | bank 0; top not routed | sign-off S1 |
-| Boundary skew | at most 15 ps | bank means -7.9 to +5.6 ps at SS, +26.1 to +63.1 ps at FF; pairs not measured | run TC1 |
-| Clock slew at registers | at most 60 ps at TT | bank 101 ps on 27 pins, open | sign-off S1 |
-| Static IR drop | 0.5% bank, 2.0% top | bank 1.23%, open; top not run | sign-off S1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 27 and 18 | sign-off S1; CI at `ddd1cd4` |
-| Coverage | 90% of lines and branches | bank 99.3% and 99.4%; top 99.5% and 99.5% | sign-off S1; CI at `ddd1cd4` |
-| RC correlation | median 5%, 95th percentile 15% | medians -11.5% to +5.1%, 95th percentiles 29.7% to 65.2%, open | `make figures` on F2 |
-| Margin check | no late surprise after extraction | passes (closest endpoint +24.4 ps) | `make figures` on F2 |
-| Sign-off | SIGNOFF PASS | bank FAIL (S1); top not run | `runs/signoff.rst` |
+| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +14.5 ps setup at SS after extraction | run F3, sign-off S3 |
+| Core clock, top | 1.0 GHz at SS | -391.6 ps setup at SS after extraction (TNS -60,595 ps), open | run TF1, sign-off ST1 |
+| Hold | no miss at SS or FF | bank -3.3 ps (SS), -3.7 ps (FF); top -111.5 ps (SS), -58.0 ps (FF), open | sign-off S3, run TF1 |
+| Lookup latency | at most 10 cycles | 9 cycles | sign-off S3, bench `test=latency` |
+| Request rate | at least 0.99 a cycle | 1.0 | sign-off S3, bench `test=workload` |
+| Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 20,604 top synthesized (207,468); 29,626 placed a bank, 35,522 top | runs F3, TF1 |
+| SRAM macros | 72 | 72 | runs F3, TF1 |
+| SLVT share | at most 32% | bank 0.51%; top 6.70% of its own cells, 1.32% with its banks | `make figures` on F3 and TF1 |
+| Bank utilization | 54% at start | 60.4% (cells and macros over core), 48.5% (cells over rows) | `make figures` on F3 |
+| Top aspect | about 1:1.6 | 1:1.50 (546.48 x 365.04 um), open | run T7 |
+| Channels | at most 12 um | 11.664 um and 10.8 um | run T7 |
+| Global-route overflow | 0 | bank 0; top 187 tiles, left to the detailed router, open | runs G7, TG6 |
+| Routing layers | top to M7 | top: 543 nets on M8, open | sign-off ST1 |
+| LVS | no short or open | bank passes; top 4 shorts into banks 0 to 3, open | sign-off S3, ST1 |
+| DRC | 0 | bank 0 (sign-off S3); top 0 after the router (run TR1); the DRC check of sign-off ST1 was still running when this table was written | sign-off S3, run TR1 |
+| Boundary skew | at most 15 ps | 5,301 top-bank register pairs over the limit at SS, 2,894 at FF, open | `make flat-timing` on F3 and TF1 |
+| Clock slew at registers | at most 60 ps at TT | bank 121.6 ps on 23 pins; top 244.4 ps on 121 pins; open | sign-off S3, ST1 |
+| Static IR drop | 0.5% bank, 2.0% top | bank 1.17%; top 5.30% on VDD and 6.86% on VSS with the bump plan; open | sign-off S3, drop check on TF1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top passes | sign-off S3, ST1 |
+| Coverage | 90% of lines and branches | bank and top above 99% | sign-off S3, ST1 |
+| RC correlation | median 5%, 95th percentile 15% | bank medians -11.6% to +18.0%, 95th percentiles 26.8% to 67.4%; top medians -7.7% to +42.6%, 95th percentiles 31.9% to 74.7%; open | `make figures` on F3 and TF1 |
+| Margin check | no late surprise after extraction | bank passes (closest endpoint +19.3 ps); top fails: 578 of the 613 endpoints that fail at the end passed earlier stages with margin | `make figures` on F3 and TF1 |
+| Scan shift flush | every bit through every chain of the final netlists | bank 5 chains, 8,197 bits; top 6 chains, 72,233 bits; both pass | `make scan-flush-bank`, `scan-flush-top` |
+| Reset | no control output or valid bit unknown after reset | bank 1,670 and top 13,649 signals known; both pass | `make reset-sim-bank`, `reset-sim-top` |
+| Sign-off | SIGNOFF PASS | bank OPEN (S3); top FAIL (ST1) | `runs/signoff.rst` |
 
-The run records are in `runs/`, the open items of sign-off in `signoff/pending`, and
-the figures of each sign-off run in `runs/signoff.csv`.
+The run records are in `runs/` (`runs/index.rst`), the open items of sign-off in
+`signoff/pending`, and the figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
 
 Closed: the specification and interface documents, the design review table, the
 two Murphi models, the RTL of both levels, the testbench and its reference model
-(all twelve runs pass at both levels), the constraints of both modes, scan at both
-levels (chains stitched one clock-gate branch at a time, `scan_enable` buffered),
-the bank's flow to GDS with no DRC violation, the bank's timing views from its
-routed and extracted database, the scan shift flush and the four-state reset
-simulation (both levels, each with a fault run that it catches), the figure
-scripts, and CI with coverage and the reset simulation.
+(all twelve runs pass at both levels, and on the final netlists from random
+starts), the constraints of both modes, scan at both levels, the flow of both
+levels from synthesis to GDS with no DRC violation left by the router, the bank's
+timing views from its routed and extracted database, the scan shift flush and the
+four-state reset simulation on both final netlists, the figure scripts, flat timing
+across both levels, and CI (7 of 7 steps pass at `520c854`).
 
-Open, at the bank: hold at the head of one scan chain (-12.4 ps), the clock slew
-of eight fence-row leaves, the slew of 31 scan links, and the static drop of 1.23%.
-The routed ECO stage that repairs the first three stops in detailed route on one
-scan flop's SE pin (DRT-1231), so it is not yet in the chain to GDS.
+Open, at the bank (sign-off S3, each in `signoff/pending`): hold of -3.3 ps at the
+head of scan chain 3 and -3.7 ps on one scan link; the clock slew of the port
+registers' leaves (121.6 ps); the slew of 12 pins up to 257.8 ps; the static drop
+of 1.17% in the two rows above the last M6 strap. The routed ECO stage now routes
+clean (run E11), but its clock-leaf splits moved the capture clocks after its hold
+repair, so it left hold at -32.3 ps and stays out of the chain to GDS.
 
-Open, at the top: the clock tree's latency of about 850 ps, whose clock gates on
-the shared logic stand so early that port budgets cannot reach them (-219.9 ps);
-the boundary skew at FF; the last 102 tiles of global-route overflow; detailed
-routing, GDS and sign-off; flat timing across both levels, which needs the routed
-top.
+Open, at the top (sign-off ST1, each in `signoff/pending`): setup (-391.6 ps) on
+the paths from the eight answer FIFOs' read multiplexers through the merge's
+selection to `replay_data` and `verdict_data`, which cross the strip in one cycle;
+the insert buffer's head clock gate, whose 104 registers spread along the strip
+and leave its enable 409 ps of tree, and the port-register skew of 146.1 ps that
+the same spread gives; hold (-111.5 ps at SS) on scan links into answer-FIFO
+entries whose moved clock gates arrive late once routed; 1,993 pins over the slew
+limit, since the top's global-route stage repairs on placement estimates; the
+boundary skew of DR-8 (thousands of pairs over 15 ps in flat timing); four LVS
+shorts into the south banks and the bank LEF differences, because the top was
+placed against the bank's early LEF, whose obstructions stop 0.65 um short; 543
+nets on M8; a static drop of 5.30% on VDD and 6.86% on VSS; the scan chain of
+`ring_clk`, which enters bank 0 through the top's own flops and so rewires a bank
+input that the RTL ties to the port (sign-off `equiv` and `rtl`). The RTL change
+that the first item calls for, a registered read side of the answer FIFO, is not
+made yet, so the RTL is not frozen.
 
-Open, in the flow: the pre-route RC table misses the correlation limits on every
-layer; a change of any shared stage script reruns both levels from that stage, so
-the stages after the bank's routing and the top's placement in this pass were run
-with the stage scripts directly, in the same environment as `make`, as the run
-records say.
+Open, in the flow: the pre-route RC table misses the correlation limits; the top's
+global-route stage repairs on placement estimates, since repairs on its global
+routes did not finish (runs TG3 to TG6); a change of a shared stage script reruns
+both levels, so the top's stages after its clock tree in this pass ran with the
+stage scripts directly, as the run records say.
 
 Known weaknesses: the twelve bench runs take about 34 s of the 40 s that signoff
 allows them; one line group of the ring node (a counter read already waiting when a
@@ -85,8 +108,9 @@ core reset begins) is never reached; the fence keeps the order of refused atomic
 only if the transport offers them again in PSN order, which the interface states as
 a port rule and the Murphi models check at two PSNs only; synthesis merges bank 6's
 two reset registers with the top's own, so the top has 14 reset registers where the
-specification plans 16; the top's input buffers feed clock-gate enables straight
-from the ports, which is the first RTL change that the top's tree calls for.
+specification plans 16; one core reset register drives every clock-gate enable of
+the top through about 340 ps of buffers (run TC3 removed it with per-group reset
+registers, without moving the worst slack, so that change was not taken).
 
 ## Tools
 
@@ -122,6 +146,7 @@ Other targets:
 | `make reset-sim LEVEL=...` | the four-state reset simulation (`make reset-sim-fault` breaks a reset) |
 | `make figures LEVEL=...` | SLVT share, utilization, clock figures, RC correlation and stage margins |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat in `sta` |
+| `make bump-plan` | the top's bump plan, `signoff/arc_top.bumps.toml`, from its grid (`make bump-plan-check` compares) |
 | `make model` | both Murphi models (outside CI) |
 | `make tech` | the technology set-up, regenerated from the installed kit |
 
