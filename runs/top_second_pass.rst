@@ -14,7 +14,7 @@ Placement, T7
 
 T7 placed 31,615 cells (5,385.0 um2) in 14 minutes, at +13.6 ps of setup with ideal
 clocks, and its trial global route left 184 overflowing tiles (87 on M6), against
-511 in T6. Its picture is ``runs/arc_top_place.png``.
+511 in T6. Its picture is ``runs/arc_top_place_t7.png``.
 
 Clock tree, TC2
 ~~~~~~~~~~~~~~~
