@@ -138,10 +138,17 @@ run F3 (its final views, GDS and sign-off S3), in both modes, with eight cores a
             fail shorts: 4 shorts: net24344 to net24560 to the inside of u_bank1, ... to the inside of u_bank0
     FAIL  routing      5 of 6 items passed, 2817 s
             fail top_layer: 543 nets above M7: _00022_ on M8 at 415.056 55.156 um, ...
+    FAIL  drc          3 of 4 items passed, 5140 s
+            fail rule/M8.S.5: 36 of 'Min. spacing between two M8' edges, ... at (416.36, 45.36) in arc_top, ... and 33 more; stock blocks have none
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL arc_top (not signed off): 18 passed; failed: equiv, rtl, macros, routing, ir, drc, lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 Design, bench (all sixteen items), coverage, mutants, gate-level simulation of both
 netlists, size, structure, crossings, placement, grid, power, parasitics, corners,
-constraints, exceptions and SDC passed. Each miss stands in ``signoff/pending`` with
+constraints, exceptions, SDC and goals passed; ``levels`` is open because the bank's
+own run S3 is open. The run took 86 minutes, most of it in the DRC deck, which ran
+on 407 of the die's 2,035 windows. Its figures are the top's rows of
+``runs/signoff.csv``. Each miss stands in ``signoff/pending`` with
 its figure and cause. Four of them come from the flow rather than from timing:
 
 * The static-drop check stopped because the committed bump plan came from an older
@@ -155,6 +162,7 @@ its figure and cause. Four of them come from the flow rather than from timing:
   the finished bank. The routers then used that band at the north edge of the south
   banks, which gave the four shorts into banks 0 to 3 and the LEF differences.
 * The detailed router used M8, which the flow opens with no global-route capacity
-  so that M7 stays open over the south row.
+  so that M7 stays open over the south row; those wires also gave the 36 M8 spacing
+  markers of the DRC check.
 * The ``ring_clk`` chain enters bank 0 through the top's own flops, so stitching
   rewires ``u_bank0/scan_in[4]``; ``[[inserted]]`` takes top ports only.

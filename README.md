@@ -46,7 +46,7 @@ the FIFOs' read side (see Closed and open).
 | Global-route overflow | 0 | bank 0; top 187 tiles, left to the detailed router, open | runs G7, TG6 |
 | Routing layers | top to M7 | top: 543 nets on M8, open | sign-off ST1 |
 | LVS | no short or open | bank passes; top 4 shorts into banks 0 to 3, open | sign-off S3, ST1 |
-| DRC | 0 | bank 0 (sign-off S3); top 0 after the router (run TR1); the DRC check of sign-off ST1 was still running when this table was written | sign-off S3, run TR1 |
+| DRC | 0 | bank 0 (sign-off S3); top 0 after the router (run TR1), but 36 M8 spacing markers in sign-off's sampled windows, open | sign-off S3, ST1 |
 | Boundary skew | at most 15 ps | 5,301 top-bank register pairs over the limit at SS, 2,894 at FF, open | `make flat-timing` on F3 and TF1 |
 | Clock slew at registers | at most 60 ps at TT | bank 121.6 ps on 23 pins; top 244.4 ps on 121 pins; open | sign-off S3, ST1 |
 | Static IR drop | 0.5% bank, 2.0% top | bank 1.17%; top 5.30% on VDD and 6.86% on VSS with the bump plan; open | sign-off S3, drop check on TF1 |
@@ -90,7 +90,7 @@ limit, since the top's global-route stage repairs on placement estimates; the
 boundary skew of DR-8 (thousands of pairs over 15 ps in flat timing); four LVS
 shorts into the south banks and the bank LEF differences, because the top was
 placed against the bank's early LEF, whose obstructions stop 0.65 um short; 543
-nets on M8; a static drop of 5.30% on VDD and 6.86% on VSS; the scan chain of
+nets on M8, which also give 36 M8 spacing markers; a static drop of 5.30% on VDD and 6.86% on VSS; the scan chain of
 `ring_clk`, which enters bank 0 through the top's own flops and so rewires a bank
 input that the RTL ties to the port (sign-off `equiv` and `rtl`). The RTL change
 that the first item calls for, a registered read side of the answer FIFO, is not
