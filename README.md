@@ -70,7 +70,7 @@ starts), the constraints of both modes, scan at both levels, the flow of both
 levels from synthesis to GDS with no DRC violation left by the router, the bank's
 timing views from its routed and extracted database, the scan shift flush and the
 four-state reset simulation on both final netlists, the figure scripts, flat timing
-across both levels, and CI (7 of 7 steps pass at `520c854`).
+across both levels, and CI (7 of 7 steps pass on a clean clone at `91a7d1e`; the later commits change records, documents and pending rows only).
 
 Open, at the bank (sign-off S3, each in `signoff/pending`): hold of -3.3 ps at the
 head of scan chain 3 and -3.7 ps on one scan link; the clock slew of the port
