@@ -335,13 +335,16 @@ The transport sends no acknowledgment in that window, so the outcome at the port
 not depend on it.
 
 The answer formatter puts the replay or verdict fields (*Interface*, section "Bank
-ports") into the output register. The top holds the answers of each bank in order in that
-bank's answer FIFO. A verdict moves into the verdict output register, and a replay into
-the replay output register, when that register is empty or being taken at that edge.
-Banks whose heads compete for one output register are served in round-robin order. A
-replay of bank ``b`` moves only at an edge at which the verdict output register holds no
-verdict of bank ``b``, taken at that edge or not. This gives the order of answers stated
-in *Interface*, section "Order of answers".
+ports") into the output register. The top holds the answers of each bank in order in
+that bank's answer FIFO. The oldest answer of a FIFO stands in a head register with its
+own valid bit, and up to seven more wait in storage words behind it, so the merge reads
+only flip-flops. An answer written into an empty FIFO at E8 goes straight into the head
+register and can move on at E9. A verdict moves into the verdict output register, and a
+replay into the replay output register, when that register is empty or being taken at
+that edge. Banks whose heads compete for one output register are served in round-robin
+order. A replay of bank ``b`` moves only at an edge at which the verdict output register
+holds no verdict of bank ``b``, taken at that edge or not. This gives the order of
+answers stated in *Interface*, section "Order of answers".
 
 Credits and FIFO depths
 -----------------------
