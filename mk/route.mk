@@ -47,23 +47,32 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 	$(call run_stage,$*,route,ROUTE_STAGE=detail $(OPENROAD) flow/scripts/route.tcl)
 
-# Timing repair on the routed database, with its own extraction
-# The stage is not yet part of the chain to GDS: its detailed route stops on the
-# bank with DRT-1231 (one scan flop's SE pin without an access point), so the
-# finishing stage still reads the routed database.
-$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE
+# Timing repair on the routed database, in two passes with their own extraction
+# The clock pass splits slow clock leaves and repairs slew; the timing pass
+# repairs setup and hold on the extracted wires of the routed splits. The levels
+# in ECO_LEVELS finish from its result, the others from the routed database.
+ECO_LEVELS := arc_bank arc_top
+FINISH_FROM = $(if $(filter $(ECO_LEVELS),$*),eco,route)
+
+$(BUILD)/%/stamps/eco_clock: $(BUILD)/%/route.odb FORCE
+	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+
+$(BUILD)/%/eco_clock.odb: $(BUILD)/%/stamps/eco_clock
+	$(call run_stage,$*,eco_clock,ECO_PASS=clock $(OPENROAD) flow/scripts/eco.tcl)
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/eco_clock.odb FORCE
 	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
-	$(call run_stage,$*,eco,$(OPENROAD) flow/scripts/eco.tcl)
+	$(call run_stage,$*,eco,ECO_PASS=timing $(OPENROAD) flow/scripts/eco.tcl)
 
 # Fill, extraction, final timing and the hand-off files
 FINISH_BLOCK_GDS = $(if $(filter arc_top,$*),$(BUILD)/arc_bank/final.gds)
 
-$(BUILD)/%/stamps/finish: $(BUILD)/%/route.odb $$(FINISH_BLOCK_GDS) FORCE
+$(BUILD)/%/stamps/finish: $(BUILD)/%/$$(FINISH_FROM).odb $$(FINISH_BLOCK_GDS) FORCE
 	$(call hash_inputs,$< $(FINISH_BLOCK_GDS) flow/scripts/finish.tcl flow/scripts/picture.py $(BACK_END_COMMON),$(OPENROAD_VERSION) $(shell klayout -v))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/finish
-	$(call run_stage,$*,finish,$(OPENROAD) flow/scripts/finish.tcl)
+	$(call run_stage,$*,finish,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/scripts/finish.tcl)
 
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.gds ;

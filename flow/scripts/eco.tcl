@@ -1,32 +1,50 @@
 # Timing repair on the routed database
 
 source flow/scripts/back_end.tcl
-load_back_end route
+
+# Run the ECO in two passes
+# The clock pass splits slow clock leaves and repairs slew, and the timing pass
+# repairs setup and hold on the extracted wires of the routed splits. In one
+# pass, hold was repaired against estimated wires on the new leaves, and the
+# routed leaves then moved the capture clocks so far that hold missed by
+# 14.7 ps at SS and 32.3 ps at FF (run E11).
+set eco_pass $::env(ECO_PASS)
+if {$eco_pass eq "clock"} {
+    set source_stage route
+    set target_stage eco_clock
+} elseif {$eco_pass eq "timing"} {
+    set source_stage eco_clock
+    set target_stage eco
+} else {
+    fail "ECO_PASS must be clock or timing, not $eco_pass"
+}
+load_back_end $source_stage
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells -quiet $tech(dont_use,physical)]
 
 # Extract the routed wires with the kit's rules, in a session of its own
 # Extraction drops the router's patches from the database that it reads, and
 # the ECO's detailed route then crashed on broken nets (DRT checkConnectivity).
-set channel [open $build_dir/eco_extract.tcl w]
+set spef $build_dir/${target_stage}_before.spef
+set channel [open $build_dir/${target_stage}_extract.tcl w]
 puts $channel "source flow/scripts/back_end.tcl
-load_back_end route
+load_back_end $source_stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef"
+write_spef $spef"
 close $channel
-file delete -force $build_dir/eco_before.spef
-if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $build_dir/eco_extract.tcl \
-        >& $build_dir/logs/eco_extract.log} message] || ![file exists $build_dir/eco_before.spef]} {
-    fail "extraction for the ECO failed, see $build_dir/logs/eco_extract.log: $message"
+file delete -force $spef
+if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $build_dir/${target_stage}_extract.tcl \
+        >& $build_dir/logs/${target_stage}_extract.log} message] || ![file exists $spef]} {
+    fail "extraction for the ECO failed, see $build_dir/logs/${target_stage}_extract.log: $message"
 }
 foreach corner $back_end_corners {
-    read_spef -corner $corner $build_dir/eco_before.spef
+    read_spef -corner $corner $spef
 }
 read_tree_constraints
 check_constraints
 foreach corner $back_end_corners {
-    puts [format "flow: before the ECO at %s, setup %.1f ps, hold %.1f ps" $corner \
+    puts [format "flow: before the ECO's %s pass at %s, setup %.1f ps, hold %.1f ps" $eco_pass $corner \
         [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 
@@ -44,57 +62,63 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Split the clock leaves whose far sinks see too slow an edge
-# Sign-off allows 60 ps at the clock pins at TT. Leaves of 12 to 17 flops along
-# a fence row reached 101 ps behind the largest buffer, so the wire, not the
-# drive, sets their slew. Each such leaf is cut in two along its longer side,
-# and each half gets a buffer of the leaf's size at its centre, which keeps the
-# halves balanced with each other. Slews are read at SS, which on these wires
-# is 2 to 5 ps above TT, against 55 ps.
-set clock_slew_limit 55.0
-set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
-    if {$slew > $clock_slew_limit} {
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {[lsearch -exact $slow_leaves $net] < 0} {
-            lappend slow_leaves $net
+if {$eco_pass eq "clock"} {
+    # Sign-off allows 60 ps at the clock pins at TT. Leaves of 12 to 17 flops along
+    # a fence row reached 101 ps behind the largest buffer, so the wire, not the
+    # drive, sets their slew. Each such leaf is cut in two along its longer side,
+    # and each half gets a buffer of the leaf's size at its centre, which keeps the
+    # halves balanced with each other. Slews are read at SS, which on these wires
+    # is 2 to 5 ps above TT, against 55 ps.
+    set clock_slew_limit 55.0
+    set slow_leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+        if {$slew > $clock_slew_limit} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {[lsearch -exact $slow_leaves $net] < 0} {
+                lappend slow_leaves $net
+            }
         }
     }
-}
-set dbu [$block getDbUnitsPerMicron]
-set split_index 0
-foreach net $slow_leaves {
-    set driver {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $iterm]
+    set dbu [$block getDbUnitsPerMicron]
+    set split_index 0
+    foreach net $slow_leaves {
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $iterm]
+            }
         }
+        if {$driver eq {}} {
+            fail "clock leaf [$net getName] has no driver"
+        }
+        if {[llength $loads] < 2} {
+            puts "flow: clock leaf [$net getName] has one load and is left as it is"
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set cell [[$driver getMaster] getName]
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / [llength $group] / $dbu}]
+            set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+            insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] \
+                -location [list $x $y] -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
+            [[lindex $group 0 3] getNet] setSigType CLOCK
+            incr split_index
+        }
+        puts [format "flow: clock leaf %s split in two, %d loads" [$net getName] [llength $loads]]
     }
-    if {$driver eq {} || [llength $loads] < 2} {
-        fail "clock leaf [$net getName] has no driver or fewer than two loads"
-    }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set cell [[$driver getMaster] getName]
-    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / [llength $group] / $dbu}]
-        set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
-        insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] \
-            -location [list $x $y] -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
-        [[lindex $group 0 3] getNet] setSigType CLOCK
-        incr split_index
-    }
-    puts [format "flow: clock leaf %s split in two, %d loads" [$net getName] [llength $loads]]
+    puts "flow: [llength $slow_leaves] clock leaves split"
 }
-puts "flow: [llength $slow_leaves] clock leaves split"
 
 # Repair slew and capacitance on the extracted wires
 # Scan links between clock-gate branches and the feeds of the memories' clock
@@ -107,10 +131,12 @@ repair_design -match_cell_footprint
 # Repair hold to a small margin and setup to none
 # A block's hold reads 4 to 6 ps worse in flat timing than alone, so the routed
 # block keeps 5 ps of hold.
-set hold_margin 5
-set setup_margin [stage_margin final setup]
-repair_setup $setup_margin -match_cell_footprint
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -match_cell_footprint -verbose
+if {$eco_pass eq "timing"} {
+    set hold_margin 5
+    set setup_margin [stage_margin final setup]
+    repair_setup $setup_margin -match_cell_footprint
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -match_cell_footprint -verbose
+}
 set added [expr {[llength [$block getInsts]] - $before}]
 puts "flow: the ECO added $added cells"
 
@@ -154,12 +180,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/${target_stage}_congestion.rpt
 puts "flow: $touched nets rerouted"
+# Hold the detailed router to the level's own layers
+set_routing_layers -signal $level(min_layer)-$level(max_layer) \
+    -clock $level(min_clock_layer)-$level(max_layer)
+
 # Route in detail; a pin that the router finds without an access point
 # (DRT-1231) has its net's wires and those of every net on its cell destroyed,
 # and the route runs again, at most three times
-set drc_report $build_dir/reports/eco_drc.rpt
+set drc_report $build_dir/reports/${target_stage}_drc.rpt
 set routed 0
 for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} {
@@ -191,17 +221,17 @@ for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
     puts "flow: wires of $cleared nets on [$inst getName] destroyed"
 }
 if {!$routed} {
-    write_db $build_dir/eco_failed.odb
+    write_db $build_dir/${target_stage}_failed.odb
     fail "the ECO's detailed route stopped three times on pins without access points"
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-    write_db $build_dir/eco_failed.odb
+    write_db $build_dir/${target_stage}_failed.odb
     fail "the ECO's detailed route left $violations violations ($drc_report)"
 }
 check_routed
-set antenna_violations [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+set antenna_violations [check_antennas -report_file $build_dir/reports/${target_stage}_antennas.rpt]
 if {$antenna_violations != 0} {
     fail "$antenna_violations antenna violations after the ECO"
 }
-save_checkpoint eco
+save_checkpoint $target_stage

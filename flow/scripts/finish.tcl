@@ -1,7 +1,11 @@
 # Finishing
 
 source flow/scripts/back_end.tcl
-load_back_end route
+set finish_from $::env(FINISH_FROM)
+if {$finish_from ni {route eco}} {
+    fail "FINISH_FROM must be route or eco, not $finish_from"
+}
+load_back_end $finish_from
 
 # Fill every gap in the rows, with the filler of each flavour in the block
 # Filler cells only: decap cells placed after routing can break spacing to wires.

@@ -136,6 +136,13 @@ if {![grt::have_routes]} {
 }
 puts "flow: detailed route with [ord::thread_count] threads"
 set drc_report $build_dir/reports/route_drc.rpt
+
+# Hold the detailed router to the level's own layers
+# Its range otherwise follows the global router's, which reaches the closed
+# layer, and at the top it put 543 nets on M8 beside the power straps
+# (36 M8 spacing markers, sign-off run ST1).
+set_routing_layers -signal $level(min_layer)-$level(max_layer) \
+    -clock $level(min_clock_layer)-$level(max_layer)
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
