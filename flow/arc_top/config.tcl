@@ -26,10 +26,13 @@ set level(min_clock_layer) M4
 set level(closed_layer) M8
 
 # Scan chains by clock: the top's own clk flops on chain 5, and its ring_clk
-# flops on chain 4 ahead of the banks' ring chain
+# flops on chain 4 after the banks' ring chain
+# Put ahead of bank 0, they rewired a bank input that the RTL ties to the
+# port, and equivalence failed on it (sign-off run ST1). After bank 7, they
+# change only the port scan_out[4].
 set level(scan_chains) [dict create \
     clk {{scan_in[5] scan_out[5]}} \
-    ring_clk {{scan_in[4] u_bank0/scan_in[4]}}]
+    ring_clk {{u_bank7/scan_out[4] scan_out[4]}}]
 
 # Leave the last global-route overflow to the detailed router
 # After 30 extra passes, 102 tiles still overflowed at the mouths of the channels

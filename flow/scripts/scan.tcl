@@ -157,21 +157,36 @@ proc end_off_first_stage {members} {
     return $members
 }
 
-# Join SI to the previous flop's QN, the first to the chain's input port and
-# the last to its output, a port or an INSTANCE/PIN
-proc connect_chain {members scan_in scan_out} {
+# Join SI to the previous flop's QN, the first to the chain's input and the last
+# to its output, each a port or an INSTANCE/PIN
+proc chain_terminal {name} {
     set block [ord::get_db_block]
-    set previous [[$block findBTerm $scan_in] getNet]
+    set terminal [$block findBTerm $name]
+    if {$terminal ne "NULL"} {
+        return $terminal
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+        utl::error FLW 13 "scan: $name is neither a port nor an instance pin"
+    }
+    set terminal [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$terminal eq "NULL"} {
+        utl::error FLW 14 "scan: $name is neither a port nor an instance pin"
+    }
+    return $terminal
+}
+
+proc connect_chain {members scan_in scan_out} {
+    set previous [[chain_terminal $scan_in] getNet]
+    if {$previous eq "NULL"} {
+        utl::error FLW 15 "scan: the chain input $scan_in has no net"
+    }
     foreach inst $members {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
-    set output [$block findBTerm $scan_out]
-    if {$output eq "NULL"} {
-        set slash [string last / $scan_out]
-        set output [[$block findInst [string range $scan_out 0 [expr {$slash - 1}]]] \
-            findITerm [string range $scan_out [expr {$slash + 1}] end]]
-    }
+    set output [chain_terminal $scan_out]
     set old_net [$output getNet]
     $output disconnect
     $output connect $previous
