@@ -58,8 +58,8 @@ foreach net {VDD VSS} {
 # Take every nth strap, so that a rail's bump columns stand at most 45 um apart
 # The package puts the VDD and VSS bumps on square grids of their own, each
 # rail's bumps at most 45 um apart, the VSS grid offset by half a pitch both
-# ways. Each bump column stands on one of its rail's straps, so the pad lies
-# over that strap and feeds it at the bottom, middle and top of its 16 um.
+# ways. Each bump column is centred on one of its rail's straps, and the pad
+# feeds every strap of that rail that it covers.
 set strap_pitch [expr {([lindex $straps(VDD) end] - [lindex $straps(VDD) 0]) / ([llength $straps(VDD)] - 1)}]
 set step [expr {max(1, int(floor($pitch_limit * $units / $strap_pitch)))}]
 if {$step % 2} {
@@ -129,6 +129,10 @@ for {set first 0} {$first < $step} {incr first} {
   }
 }
 
+# Feed each pad on every strap of its rail under it, every quarter of the pad
+# along the strap, as the pad's via array does
+set along_step [expr {$half / 2}]
+
 # VDD takes the even rows and VSS the odd rows. A feed point past the end of
 # its strap moves onto the strap's end.
 foreach net {VDD VSS} first_row {0 1} {
@@ -142,19 +146,26 @@ foreach net {VDD VSS} first_row {0 1} {
   for {set row $first_row} {$row < [llength $rows]} {incr row 2} {
     set middle [lindex $rows $row]
     foreach column $columns {
-      lassign [dict get $extent($net) $column] low high
-      if {$middle + $half < $low || $middle - $half > $high} {
-        continue
-      }
-      incr bumps($net)
-      set placed {}
-      foreach shift [list -$half 0 $half] {
-        set along [expr {min(max($middle + $shift, $low), $high)}]
-        if {$along ni $placed} {
-          lappend placed $along
-          lappend points($net) [point $column $along]
+      set fed 0
+      foreach centre $straps($net) {
+        if {abs($centre - $column) > $half} {
+          continue
+        }
+        lassign [dict get $extent($net) $centre] low high
+        if {$middle + $half < $low || $middle - $half > $high} {
+          continue
+        }
+        set fed 1
+        set placed {}
+        for {set shift -$half} {$shift <= $half} {incr shift $along_step} {
+          set along [expr {min(max($middle + $shift, $low), $high)}]
+          if {$along ni $placed} {
+            lappend placed $along
+            lappend points($net) [point $centre $along]
+          }
         }
       }
+      incr bumps($net) $fed
     }
   }
   puts "bump_plan: $net has $bumps($net) bumps in [llength $columns] columns, [llength $points($net)] feed points"
