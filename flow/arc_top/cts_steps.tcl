@@ -331,6 +331,11 @@ proc after_tree {} {
     set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     estimate_parasitics -placement
 
+    # Repeat the long trunk wires and level the branches of clk
+    buffer_trunk_wires $tap_cell
+    level_branches $stage_cell
+    estimate_parasitics -placement
+
     # Bring the registers behind early clock gates level with the rest
     report_gates $::build_dir/reports/cts_gates_built.rpt
     level_gated_branches
@@ -575,6 +580,117 @@ proc after_tree {} {
     if {$misses > 0} {
         fail "$misses banks are more than $bank_skew_limit ps from their strip registers at SS"
     }
+    protect_clock_buffers
+}
+
+# Keep the repairs off the clock buffers
+# Setup repair after the tree swapped 25 buffers on the middle branch's path to
+# SLVT, which sped up paths launched there and clocked the merge's output
+# registers about 50 ps earlier than the columns that feed them (run TC2).
+# global_connect leaves a dont-touch cell alone, so the buffers get their
+# supplies first.
+proc protect_clock_buffers {} {
+    global_connect
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr count
+    }
+    puts "flow: $count clock buffers kept from the repairs"
+}
+
+# Put repeaters every 60 um on the wire in front of each branch buffer of clk
+# The tree builder drives each branch buffer from its balancing buffers beside
+# the trunk. Column 0's 150 um wire read 26.5 fF on placement estimates and
+# 46.5 fF on its global route, which made that column 71 ps later than the
+# tree had been balanced for (run TG6).
+proc buffer_trunk_wires {cell} {
+    set block [ord::get_db_block]
+    foreach branch {0 1 2 3 middle} {
+        set inst [$block findInst clkbuf_branch_$branch]
+        if {$inst eq "NULL"} {
+            fail "no clkbuf_branch_$branch in the tree"
+        }
+        set head $inst
+        set net [[buffer_input $head] getNet]
+        lassign [driver_location $net] from_x from_y
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set to_x [expr {double([$box xMin]) / $dbu}]
+        set to_y [expr {double([$box yMin]) / $dbu}]
+        set points {}
+        for {set x $to_x} {abs($x - $from_x) > 60.0} {set x [expr {$x + ($from_x > $x ? 60.0 : -60.0)}]} {
+            lappend points [list [expr {$x + ($from_x > $x ? 60.0 : -60.0)}] $to_y]
+        }
+        set x [lindex [concat [list [list $to_x $to_y]] $points] end 0]
+        for {set y $to_y} {abs($y - $from_y) > 60.0} {set y [expr {$y + ($from_y > $y ? 60.0 : -60.0)}]} {
+            lappend points [list $x [expr {$y + ($from_y > $y ? 60.0 : -60.0)}]]
+        }
+        set index 0
+        foreach point $points {
+            lassign $point x y
+            set head [insert_clock_buffer $net [list [buffer_input $head]] $cell \
+                clkbuf_trunk_${branch}_repeater[incr index] $x $y]
+        }
+        puts [format "flow: clk branch %s driven from (%.1f, %.1f) to (%.1f, %.1f) um through %d repeaters" \
+            $branch $from_x $from_y $to_x $to_y [llength $points]]
+    }
+}
+
+# Mean clock arrival at SS of the registers below each branch buffer of clk
+proc branch_means {} {
+    set values [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [list arc_bank]] clk] {
+        set branch [branch_of [clock_ancestors [[sta::sta_to_db_pin $pin] getNet]]]
+        if {$branch ne {}} {
+            dict lappend values $branch [expr {[dict get $corners SS] * 1e12}]
+        }
+    }
+    return [dict map {branch list} $values {expr {[tcl::mathop::+ {*}$list] / [llength $list]}}]
+}
+
+# Delay the early branches of clk in front of their branch buffers until every
+# branch is within a few ps of the latest
+# The tree builder balances the branches on its own estimates, and the merge's
+# output registers on the middle branch were 140 ps earlier than the answer
+# FIFOs of the columns that feed them (run TC2).
+proc level_branches {cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stage_delay 25.0
+    for {set round 0} {$round < 4} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        set means [branch_means]
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        puts "flow: clk branch means at SS [dict map {branch mean} $means {format %.1f $mean}]"
+        set changed 0
+        dict for {branch mean} $means {
+            set steps [expr {int(round(($latest - $mean) / $stage_delay))}]
+            set inst [$block findInst $branch]
+            set box [$inst getBBox]
+            for {set step 0} {$step < $steps} {incr step} {
+                set input [buffer_input $inst]
+                insert_clock_buffer [$input getNet] [list $input] $cell clkbuf_trunk_delay[incr ::delay_index] \
+                    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 0.54}]
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "flow: clk branch means at SS after levelling [dict map {branch mean} [branch_means] {format %.1f $mean}]"
 }
 
 # Registers behind each clock gate of a clock, from the tree's nets:
@@ -640,8 +756,12 @@ proc branch_of {chain} {
 # moves, through a buffer at the gate, to the ungated clock net within
 # gate_reach um whose arrival brings them nearest the mean. A gate whose
 # registers are late stays, since no net is earlier than its own.
+# The reach is 40 um: the buffer's input wire lengthens a leaf net of other
+# registers, and at 80 um the routed clocks of answer-FIFO entries arrived up to
+# 270 ps after the flops that feed their scan inputs, against the estimate that
+# hold repair had used (run TF1).
 set gate_level_tolerance 20.0
-set gate_reach 80.0
+set gate_reach 40.0
 proc level_gated_branches {} {
     global gate_level_tolerance gate_reach
     set block [ord::get_db_block]
