@@ -51,7 +51,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 # The clock pass splits slow clock leaves and repairs slew; the timing pass
 # repairs setup and hold on the extracted wires of the routed splits. The levels
 # in ECO_LEVELS finish from its result, the others from the routed database.
-ECO_LEVELS := arc_bank arc_top
+ECO_LEVELS := arc_bank
 FINISH_FROM = $(if $(filter $(ECO_LEVELS),$*),eco,route)
 
 $(BUILD)/%/stamps/eco_clock: $(BUILD)/%/route.odb FORCE

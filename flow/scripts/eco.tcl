@@ -128,6 +128,68 @@ if {$eco_pass eq "clock"} {
 # (DRT-1231).
 repair_design -match_cell_footprint
 
+# Split the signal nets whose far pins see too slow an edge
+# repair_design finds no estimated parasitics here (EST-0027) and repaired no
+# net, so each net over 90% of the 250 ps limit on the extracted wires gets a
+# buffer halfway between its driver and its loads. On a long route each half
+# then has a quarter of the wire's RC.
+if {$eco_pass eq "timing"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set_max_transition 225 [current_design]
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    set slow_nets {}
+    foreach line [split $slew_report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq {}} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $slow_nets $net] >= 0} {
+            continue
+        }
+        lappend slow_nets $net
+    }
+    set split_index 0
+    foreach net $slow_nets {
+        set driver_x {}
+        set load_pins {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            if {[$iterm isOutputSignal]} {
+                lassign [list $x $y] driver_x driver_y
+            } elseif {[$iterm isInputSignal]} {
+                lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                lassign [list [$box xMin] [$box yMin]] driver_x driver_y
+            }
+        }
+        if {$driver_x eq {} || [llength $load_pins] == 0} {
+            puts "flow: slow net [$net getName] has no driver or no cell loads and is left as it is"
+            continue
+        }
+        set load_x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set load_y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins -location [list $x $y] \
+            -buffer_name slew_split_$split_index -net_name slew_split_net_$split_index
+        incr split_index
+    }
+    set_max_transition 250 [current_design]
+    puts "flow: [llength $slow_nets] slow signal nets split by a buffer"
+}
+
 # Repair hold to a small margin and setup to none
 # A block's hold reads 4 to 6 ps worse in flat timing than alone, so the routed
 # block keeps 5 ps of hold.
