@@ -1089,7 +1089,10 @@ runs are named below, and *Design review* gives the case that each covers.
        an acknowledgment between watermark read and way selection
    * - ``test=wrap_scrub``
      - An acknowledged full set left alone while the watermark moves past
-       2\ :sup:`23`, and a late insert of an acknowledged PSN followed by the sweep
+       2\ :sup:`23`, a late insert of an acknowledged PSN followed by the sweep,
+       back-to-back insert bursts at scrub intervals 1, 3 and 4 with every result
+       replayed, and back-to-back lookups at the shortest interval, one answer every
+       other cycle
    * - ``test=stall``
      - ``verdict_ready`` and ``replay_ready`` held low under full traffic
    * - ``test=ack_rule``

@@ -209,13 +209,15 @@ package arc_reference;
       acks[bank_of(word.source)].push_back(ack);
     endfunction
 
-    // Scrub has swept a set since the given time
+    // Scrub has swept a set since the given time, with an interval of 1 taken as 2
     function bit scrubbed_since(int bank, longint since, longint now);
       longint start;
+      longint interval;
       if (scrub_interval[bank] == 0)
         return 0;
+      interval = (scrub_interval[bank] == 1) ? 2 : longint'(scrub_interval[bank]);
       start = since > scrub_since[bank] ? since : scrub_since[bank];
-      return now >= start + 257 * longint'(scrub_interval[bank]) + 64;
+      return now >= start + 257 * interval + 64;
     endfunction
 
     // Apply an acknowledgment to the committed state

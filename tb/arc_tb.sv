@@ -188,6 +188,7 @@ module arc_tb;
   match_t      replay_match;
   int          insert_waiting = 0;
   int          insert_wait_worst = 0;
+  int          insert_stalls = 0;
 
   // Statistics
   longint requests_accepted = 0;
@@ -680,8 +681,10 @@ module arc_tb;
       inserts_accepted++;
       top_inserts++;
     end
-    if (insert_valid && !insert_ready && core_up)
+    if (insert_valid && !insert_ready && core_up) begin
       insert_waiting++;
+      insert_stalls++;
+    end
     else
       insert_waiting = 0;
     if (insert_waiting > insert_wait_worst)
@@ -1295,6 +1298,7 @@ module arc_tb;
       expect_answer(contexts[k], EXECUTE, $sformatf("PSN %06h equal to an old tag", base + 24'(2 * k)));
     wait_quiet();
     late_insert_sweep();
+    scrub_shortest_interval();
     set_scrub_all(SCRUB_DEFAULT);
   endtask
 
@@ -1331,43 +1335,71 @@ module arc_tb;
     wait_quiet();
   endtask
 
-  // A burst of inserts into one bank while the scrub takes every issue slot, so insert_ready must fall and stay low
+  // Bursts of inserts into one bank while the scrub takes one issue slot in 2, 3 and 4, so that insert_ready falls after
+  // runs of one, two and three taken inserts. Every insert completes an entry, so a lost insert shows as a missing replay
+  // and a repeated one as a dropped insert.
   task automatic insert_burst();
-    logic [11:0] contexts[12];
-    logic [5:0]  statuses[12];
-    logic [63:0] results[12];
-    $display("wrap_scrub: a burst of inserts into one bank");
+    int intervals[3] = '{1, 3, 4};
+    logic [11:0] contexts[INFLIGHT_DEPTH];
+    logic [5:0]  statuses[INFLIGHT_DEPTH];
+    logic [63:0] results[INFLIGHT_DEPTH];
+    logic [23:0] psn;
     atomic_unit_on = 0;
-    for (int k = 0; k < 12; k++)
-      contexts[k] = request(10'(8 * (80 + k) + 5), 24'h000500);
-    for (int k = 0; k < 12; k++)
-      expect_answer(contexts[k], EXECUTE, "atomic before the insert burst");
-    wait_quiet();
-    ring_write(ring_target_of_bank(5), BANK_CONTROL, 32'd1);
-    model.set_scrub(5, 1, cycle);
-    insert_wait_worst = 0;
-    for (int k = 0; k < 32; k++) begin
-      if (k % 2 == 0 && k < 24) begin
-        statuses[k / 2] = 6'($urandom_range(63));
-        results[k / 2] = random_result();
-        send_insert(10'(8 * (80 + k / 2) + 5), 24'h000500, statuses[k / 2], results[k / 2]);
+    foreach (intervals[i]) begin
+      $display("wrap_scrub: a burst of %0d inserts into one bank, scrub interval %0d", INFLIGHT_DEPTH, intervals[i]);
+      psn = 24'h000500 + 24'(2 * i);
+      for (int k = 0; k < INFLIGHT_DEPTH; k++)
+        contexts[k] = request(10'(8 * (80 + k) + 5), psn);
+      for (int k = 0; k < INFLIGHT_DEPTH; k++)
+        expect_answer(contexts[k], EXECUTE, "atomic before the insert burst");
+      wait_quiet();
+
+      // Offer every insert back to back
+      ring_write(ring_target_of_bank(5), BANK_CONTROL, 32'(intervals[i]));
+      model.set_scrub(5, intervals[i], cycle);
+      insert_stalls = 0;
+      for (int k = 0; k < INFLIGHT_DEPTH; k++) begin
+        statuses[k] = 6'($urandom_range(63));
+        results[k] = random_result();
+        send_insert(10'(8 * (80 + k) + 5), psn, statuses[k], results[k]);
       end
-      else
-        send_insert(10'(8 * (100 + k) + 5), 24'h000501, 6'd0, 64'(k));
+      wait_quiet();
+      $display("wrap_scrub: insert_ready low in %0d cycles of the burst", insert_stalls);
+      if (insert_stalls == 0)
+        fail("insert_ready stayed high through an insert burst into one bank");
+
+      // Replay every stored result, and count no dropped insert
+      ring_write(ring_target_of_bank(5), BANK_CONTROL, 32'd3);
+      model.set_scrub(5, 3, cycle);
+      for (int k = 0; k < INFLIGHT_DEPTH; k++)
+        contexts[k] = request(10'(8 * (80 + k) + 5), psn);
+      for (int k = 0; k < INFLIGHT_DEPTH; k++)
+        expect_replay(contexts[k], statuses[k], results[k], $sformatf("stored result %0d after the insert burst", k));
+      wait_quiet();
+      check_bank_counter(5, BANK_DROPPED_INSERTS, "dropped-insert");
     end
-    wait_cycles(60);
-    ring_write(ring_target_of_bank(5), BANK_CONTROL, 32'd3);
-    model.set_scrub(5, 3, cycle);
-    wait_quiet();
-    $display("wrap_scrub: longest insert wait in the burst %0d cycles", insert_wait_worst);
-    if (insert_wait_worst < 60)
-      $display("wrap_scrub: note: insert_ready stayed high through the burst, so the insert skid buffer was not exercised");
-    for (int k = 0; k < 12; k++)
-      contexts[k] = request(10'(8 * (80 + k) + 5), 24'h000500);
-    for (int k = 0; k < 12; k++)
-      expect_replay(contexts[k], statuses[k], results[k], "stored result after the insert burst");
-    wait_quiet();
-    check_bank_counter(5, BANK_DROPPED_INSERTS, "dropped-insert");
+  endtask
+
+  // Back-to-back lookups into each bank at the shortest scrub interval, which the hardware takes as 2, so that the
+  // scrub leaves every other issue slot to the lookups and their answers leave two cycles apart
+  task automatic scrub_shortest_interval();
+    localparam int RUN = 12;
+    logic [11:0] contexts[RUN];
+    $display("wrap_scrub: %0d back-to-back lookups into each bank, scrub interval 1", RUN);
+    set_scrub_all(1);
+    atomic_unit_on = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      longint span;
+      for (int k = 0; k < RUN; k++)
+        contexts[k] = request(10'(8 * (112 + k) + b), 24'h000A00);
+      for (int k = 0; k < RUN; k++)
+        expect_answer(contexts[k], EXECUTE, $sformatf("bank %0d: lookup %0d with the scrub interval at 1", b, k));
+      wait_quiet();
+      span = answer_of_context[contexts[RUN - 1]].appeared - answer_of_context[contexts[0]].appeared;
+      if (span != 2 * (RUN - 1))
+        fail($sformatf("bank %0d: %0d lookups answered over %0d cycles with the scrub interval at 1, expected %0d", b, RUN, span,
+                       2 * (RUN - 1)));
+    end
   endtask
 
   // DR-2: outputs stalled for 1,000 cycles under full traffic
