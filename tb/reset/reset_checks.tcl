@@ -116,7 +116,7 @@ set top_groups {
         g_column[*].u_column.u_insert_credits.count[*]
     }}
     {"answer FIFOs" {
-        g_column[*].u_column.u_answer_fifo.head_valid
+        g_column[*].u_column.head_valid
         g_column[*].u_column.u_answer_fifo.count[*]
         g_column[*].u_column.u_answer_fifo.read_pointer[*]
         g_column[*].u_column.u_answer_fifo.write_pointer[*]
