@@ -22,6 +22,10 @@ makes ``make`` rerun both levels from that stage; their scripts are those of com
 an empty ``build/``, took the bank through ``make`` with the flow of ``3a6c0c1``
 (B6 to F3) and the top, on the RTL of ``3a6c0c1``, through ``make`` up to its clock
 tree (T7, TC2) and with the stage scripts of ``520c854`` run directly after it.
+The third pass ran on the RTL of ``8e34f1a`` with the flow of ``b954fbd`` and took
+both levels through ``make`` alone, from an empty ``build/`` on a new machine: B8 to
+F5 at the bank and T10 to TF3 at the top. Its first session (B7 to F4, T9, TX1 and
+the top's tree TC4) was cut off with its machine, and TC4 left no result.
 Placement rows give hold with ideal clocks at SS, the clock-tree and route rows hold
 at FF.
 
@@ -369,6 +373,116 @@ at FF.
      - 35,522
      - 6,181
      - `Top, second pass to GDS`_
+   * - B7 to F4
+     - arc_bank
+     - placement to GDS, views (first session of the third pass)
+     - +2.7
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - T9
+     - arc_top
+     - placement (first session of the third pass)
+     - +18.6
+     - 0
+     - not recorded
+     - 261
+     - not routed
+     - 33,152
+     - not recorded
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - TX1
+     - arc_top
+     - clock tree and global route on a scratch copy of T7
+     - -241.6
+     - not recorded
+     - -81.5 (FF)
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - B8
+     - arc_bank
+     - placement
+     - +93.7
+     - 0
+     - -9.0
+     - 0
+     - not routed
+     - 25,945
+     - 4,776.2
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - C10
+     - arc_bank
+     - clock tree
+     - +18.3
+     - 0
+     - +0.2 (FF)
+     - not run
+     - not routed
+     - 29,524
+     - 5,609.7
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - G9
+     - arc_bank
+     - global route
+     - +22.2
+     - 0
+     - +0.4 (FF)
+     - 0
+     - not routed
+     - 29,632
+     - 5,620.2
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - R5, E14, E15, F5
+     - arc_bank
+     - detailed route, ECO, fill, GDS, views
+     - +3.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 29,740
+     - 5,636.6
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - T10
+     - arc_top
+     - placement
+     - +18.6
+     - 0
+     - -8.8
+     - 253
+     - not routed
+     - 33,152
+     - 5,511.2
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - TC5
+     - arc_top
+     - clock tree
+     - -73.5
+     - -12,304.0
+     - -4.9 (FF)
+     - not run
+     - not routed
+     - 36,713
+     - 6,254.6
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - TG8
+     - arc_top
+     - global route
+     - -247.1
+     - -58,866.4
+     - -88.2 (FF)
+     - 276
+     - not routed
+     - 37,853
+     - 6,391.4
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -388,6 +502,8 @@ expected at placement: they are input-port paths that the clock-tree stage repai
 .. include:: bank_second_pass.rst
 
 .. include:: top_second_pass.rst
+
+.. include:: third_pass.rst
 
 .. include:: signoff.rst
 

@@ -166,3 +166,45 @@ its figure and cause. Four of them come from the flow rather than from timing:
   markers of the DRC check.
 * The ``ring_clk`` chain enters bank 0 through the top's own flops, so stitching
   rewires ``u_bank0/scan_in[4]``; ``[[inserted]]`` takes top ports only.
+
+S5, bank, run F5
+~~~~~~~~~~~~~~~~
+
+S5 ran on the bank of run F5 (the third pass: RTL of ``8e34f1a``, flow of
+``b954fbd``, with the routed ECO in the chain to GDS), with the four bank rows of
+S3 taken out of ``signoff/pending`` so that each check judged whether the ECO and the
+north M6 pair had closed it. It ended FAIL with 26 checks passed and two failed::
+
+    FAIL  clocks       14 of 16 items passed, 675 s
+            fail slew/func/TT: 79.019 ps (at most 60), issue_scrub$_SDFF_PN0_/CLK; 3 of 7877 pins over
+            fail slew/shift/TT: 79.019 ps (at most 60), issue_scrub$_SDFF_PN0_/CLK; 3 of 7877 pins over
+    FAIL  ir           0 of 2 items passed, 819 s
+            fail drop/VDD: 0.84643 % (at most 0.5), 5.92 mV at clkbuf_split_17367 (90.504, 106.65)
+            fail drop/VSS: 0.958 % (at most 0.5), 6.71 mV at clkbuf_split_17367 (90.504, 106.92)
+    SIGNOFF FAIL arc_bank (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+Two of S3's misses are closed: hold (now +22.4 ps at SS and +4.8 ps at FF in the
+flow's report, and no miss in sign-off's slack check) and the slew of signal pins
+(``electrical`` passes). Clock slew fell from 121.6 ps on 23 pins to 79.0 ps on 3,
+and the drop from 1.17% to 0.85% on VDD and 0.96% on VSS, but both still miss:
+
+* The three slow clock pins hang on a net of the tree's upper level, which drives
+  six memory clock buffers, two leaf buffers and two registers directly. The ECO's
+  clock pass split that net in two by position, with a BUFx24 at each half's
+  centroid, and left the registers up to 50 um from their new buffer. Moving only
+  the slow registers onto a buffer beside them is the next change to the clock
+  pass.
+* The worst drop lies at that new BUFx24. Away from it, the drop in the rows at y
+  140.7 to 142.3 um between the north-row memories, which S3 showed at 1.17%, is now
+  0.83% on VDD and 0.76% on VSS (read from the drop check's voltage tables): the M6
+  pair along the north edge took a third of it, and closer M6 straps over those
+  rows are still to be built.
+
+Both rows went back into ``signoff/pending`` with these figures, and S6 reran the
+bank unchanged to confirm that each failure has its row.
+
+S6 ended::
+
+    SIGNOFF OPEN arc_bank (not signed off): 26 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+with the same figures as S5, which are the bank's rows of ``runs/signoff.csv``.
