@@ -186,6 +186,6 @@ Scan
 The block has six scan chains: chains 0 to 3 and 5 on ``clk`` and chain 4 on
 ``ring_clk``, with ``scan_enable`` common to all. Shift runs at 100 MHz on both clocks.
 No chain crosses a clock domain, so no lockup latch is needed at the chain ends. Chains 0
-to 4 pass through the eight banks in order, bank 0 first. Chain 4 then runs through the
-top's own ``ring_clk`` flops to ``scan_out[4]``, and chain 5 holds the top's own ``clk``
-flops. Hold ``scan_enable`` at 0 in ``func``.
+to 4 pass through the eight banks in ring order (banks 0 to 3, then banks 7 to 4). Chain 4
+then runs from bank 4 through the top's own ``ring_clk`` flops to ``scan_out[4]``, and
+chain 5 holds the top's own ``clk`` flops. Hold ``scan_enable`` at 0 in ``func``.

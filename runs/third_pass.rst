@@ -263,3 +263,168 @@ why the ECO runs in two passes::
     flow: final FF setup_wns 222.9 setup_tns 0.0 hold_wns 4.8 hold_tns 0.0
 
 The picture of F5 is ``runs/arc_bank_final.png``.
+
+Clock-pass experiment on the bank, BE1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BE1 tried, on a scratch copy of R5's routed database with four threads, a clock
+pass that moves only the slow registers of a mixed clock net onto a small buffer at
+their own centroid (groups at most 30 um wide, the smallest of BUFx4f to BUFx24 that
+meets 40 ps on a star-wire estimate) and halves a leaf as before only where every
+load is a register. The script stayed in the scratch folder. Both passes ran and
+routed clean, and the figures were read from a fresh extraction of each database in
+sessions of their own, the committed ECO's database read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Committed ECO (E14, E15)
+     - BE1
+   * - Clock pins over 60 ps at TT
+     - 3, worst 79.0 ps
+     - 0, worst 58.1 ps
+   * - Hold endpoints before the timing pass, hold buffers added
+     - 81, 86
+     - 205, 180
+   * - Setup at SS
+     - +3.2 ps
+     - -52.5 ps
+   * - Hold at FF
+     - +4.8 ps
+     - -26.5 ps (TNS -148.6 ps)
+
+The clock slew closed, but timing did not. Hold repair left the ``ack_in_psn``
+registers at -26.5 ps at FF (``RSZ-0064``), one of them moved to a new BUFx4f, and
+the only setup miss runs from ``insert_credit`` to a result memory's ``ce_in``
+through four hold buffers, one of which takes 190 ps. The gated fence leaves also
+drive a dummy load of the tree builder (``clkload*``), so BE1 took four of them for
+mixed nets and moved only their slow registers, and one such register then read
+58.1 ps at TT where the halving had kept the leaf under 49.5 ps. BE1 was not taken.
+The next try is to halve every leaf whose loads drive no net of their own, and to
+understand the hold loss round the moved registers before the clock pass changes.
+
+Top, placement and tree (T10, TC5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T10 placed the top of the new RTL (22,506 cells synthesized, 8,837 flops, 100 clock
+gates) against the placed bank's early views: 33,152 cells (5,511.2 um2) in 769 s,
++18.6 ps of setup with ideal clocks, and 253 overflowing tiles in its trial global
+route (226 on M2). These are the figures of T9, the same placement in the first
+session.
+
+TC5 built the tree with the steps of ``40dce5a`` against F5's final views: one
+branch for each column and one for the shared logic, branch means levelled to 743.7
+to 757.2 ps at SS, six early clock gates hung higher on the register tree, and the
+bank offsets on ``clk`` at SS of -13.9 to +0.5 ps (worst register 43.4 ps from its
+bank). 1,068 clock buffers were built and 1,257 buffers kept from repair. After
+repair the stage ended at -73.5 ps of setup at SS (TNS -12,304.0 ps) and -4.9 ps of
+hold at FF, in 924 s. The RTL change removed the answer FIFOs' read multiplexers
+from the worst paths. The misses now lie at the insert buffer's head clock gate, as
+in TC3 (-73.5 ps from column 0's insert credits), and on ``verdict_ready`` into the
+columns' new head registers, whose capture clock stands 139 ps before the port
+clock from which the input budget counts::
+
+     996.2  996.2   clock network delay (propagated)
+     400.0 1396.2 v input external delay
+     ...
+      17.9 1873.9 v g_column[3].u_column.head_data[38]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     856.9 1856.9   clock network delay (propagated)
+     -70.9   slack (VIOLATED)
+
+Top, global route (TG8)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+TG8 repaired on placement estimates (1,056 buffers on 541 nets, 832 cells resized,
+7 hold buffers) and routed with 276 overflowing tiles left to the detailed router,
+in 492 s. Timed on its global routes it reads -247.1 ps of setup at SS (TNS
+-58,866.4 ps) and -88.2 ps of hold at FF, against -363.2 ps and -55.2 ps for TG6.
+The worst path is no longer the merge. It runs from column 0's insert data to a
+bank input register through a chain of seven BUFx3 repeaters and two stages of 218
+and 137 ps, launched 164 ps after its capture clock (1,078.0 against 913.9 ps).
+
+Top, detailed route (TR3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TR3 routed TG8 in detail with eight threads. The router's passes left 19,633, 4,690,
+3,633, 433, 234, 165, 141 and 95 violations, and from the tenth pass on it stayed
+between 32 and 87. Every violation left lies on one net, ``net23377``, between two
+BUFx3 repeaters that the global-route stage placed on either side of bank 1, at
+(140.2, 141.2) and (268.6, 155.0) um. The router kept the net on M6 across the bank,
+where the bank's abstract obstructs M1 to M6 and has its own VDD straps::
+
+    violation type: Short
+        srcs: inst:u_bank1 net:net23377
+        bbox = (156.0320, 152.0640) - (184.7470, 152.0960) on Layer M6
+    violation type: Short
+        srcs: net:VDD net:net23377
+        bbox = (156.0320, 152.0640) - (184.7470, 152.0960) on Layer M6
+
+A wire across a bank can only run on M7. The global route allowed overflow, so it
+could give this net a route through the bank's obstructed layers, and the detailed
+router, which searches near its guides, could not move it. TR1 in the second pass
+had converged to no violation from 187 overflowing tiles, which lay at the mouths of
+the channels between the columns. Where TG8's 276 tiles lie beyond this net was not
+read.
+
+Top, finish from the failed route (TF3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since this pass signs off each level however dirty it is, TF3 finished the top from
+TR3's failed database (``route_failed.odb``). ``flow/scripts/finish.tcl`` accepts it
+only when ``FINISH_FROM=route_failed`` is given by hand, and ``make`` never gives
+it, so TF3 ran the finish script directly in the environment that ``make`` gives
+it (253 s)::
+
+    flow: WARNING finishing from a detailed route that left violations
+    flow: final SS setup_wns -231.8 setup_tns -53845.6 hold_wns -79.1 hold_tns -4698.6
+    flow: final FF setup_wns 47.0 setup_tns 0.0 hold_wns -49.8 hold_tns -4222.3
+
+The merge path of TF1 (-391.6 ps) is gone, and setup improved to -231.8 ps (TNS
+-53,845.6 ps against -60,594.9 ps), but the worst path now runs between columns,
+from column 3's head register through the merge's selection and the pop to the
+reload of column 4's head register. Of its miss, 149 ps is clock skew (launch at
+1,037.1 ps, capture at 888.4 ps), and about 200 ps is a chain of BUFx3 repeaters
+and three stages of 114 to 166 ps on long wires::
+
+    1037.1 1037.1   clock network delay (propagated)
+       0.0 1037.1 ^ g_column[3].u_column.head_replay$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     ...
+     165.5 1911.9 ^ place15817/Y (BUFx3_ASAP7_75t_L)
+     114.0 2025.9 ^ _31709_/Y (OA21x2_ASAP7_75t_SL)
+      30.4 2056.3 ^ g_column[4].u_column.head_data[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     888.4 1888.4   clock network delay (propagated)
+    -231.8   slack (VIOLATED)
+
+The worst hold paths at FF run from column 6's head register to ``replay_data``
+(-49.8 ps). The top still finishes from its detailed route, without the routed ECO
+that repairs hold and slew on extracted wires at the bank. The picture of TF3 is
+``runs/arc_top_final.png``.
+
+Scan flush of TF3 and the ``ring_clk`` chain (TX2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift flush of the final netlists failed before simulation, when the chain
+trace found chain 4 forked::
+
+    scan_chains: ERROR: arc_top: chain scan_in[4]: u_bank7/scan_out[4] feeds 2 links (\u_ring_node.held$_SDFF_PN0_/SI, u_bank6/scan_in[4])
+    scan_chains: ERROR: arc_top: 61 scan flops are on no chain, first \bank_ring_rst_n[1]$_DFF_P_, ...
+    scan_chains: ERROR: arc_top: u_bank4 chain scan_in[4] is on no chain
+
+Commit ``481668c`` hung the top's ``ring_clk`` flops after bank 7, on the belief
+that the banks chain in index order. The RTL chains them in ring order (banks 0 to
+3, then 7 down to 4), so the stitch forked the chain at bank 7 and left banks 6 to 4
+with no output. Sign-off's ``equiv`` check compares with ``scan_enable`` at 0 and
+leaves ``scan_out`` out, so only the flush saw it. The top's configuration now hangs
+the flops after bank 4, and the integration notes give the ring order.
+
+TX2 checked the change on a scratch copy of the top taken through synthesis,
+floorplan, grid and global placement with the changed configuration, against the
+placed bank's early views. The chain trace of its netlist with the bank's final
+netlist passed, with the top's 61 ``ring_clk`` flops after the eight banks::
+
+    scan_chains: arc_top chain 4: scan_in[4] to scan_out[4] on ring_clk, 581 flops, inverting
+    scan_chains: PASS, chains written to ...
+
+TX2 stopped at global placement, so the flush simulation of a netlist with the
+changed chain has not run, and TF3's netlist keeps the forked chain.

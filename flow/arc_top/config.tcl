@@ -28,11 +28,13 @@ set level(closed_layer) M8
 # Scan chains by clock: the top's own clk flops on chain 5, and its ring_clk
 # flops on chain 4 after the banks' ring chain
 # Put ahead of bank 0, they rewired a bank input that the RTL ties to the
-# port, and equivalence failed on it (sign-off run ST1). After bank 7, they
-# change only the port scan_out[4].
+# port, and equivalence failed on it (sign-off run ST1). The banks chain in
+# ring order, 0 to 3 and then 7 down to 4, so the top's flops follow bank 4.
+# Hung on bank 7 instead, they forked the chain there and left banks 6 to 4
+# without an output (scan flush of run TF3).
 set level(scan_chains) [dict create \
     clk {{scan_in[5] scan_out[5]}} \
-    ring_clk {{u_bank7/scan_out[4] scan_out[4]}}]
+    ring_clk {{u_bank4/scan_out[4] scan_out[4]}}]
 
 # Leave the last global-route overflow to the detailed router
 # After 30 extra passes, 102 tiles still overflowed at the mouths of the channels
