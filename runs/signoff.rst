@@ -208,3 +208,55 @@ S6 ended::
     SIGNOFF OPEN arc_bank (not signed off): 26 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, record
 
 with the same figures as S5, which are the bank's rows of ``runs/signoff.csv``.
+
+ST2, top, run TF3
+~~~~~~~~~~~~~~~~~
+
+ST2 ran on the top of run TF3 (the third pass: RTL of ``8e34f1a``, flow of
+``b954fbd``, finished by hand from the failed detailed route TR3) with the bank's
+sign-off S6 beside it, and with the pending rows of ST1 still in place. ``make
+bump-plan-check`` first confirmed that the committed bump plan is the one of the
+top's grid. The run took 77 minutes::
+
+    FAIL  equiv        6 of 7 items passed, 105 s
+            fail pending/macros: nothing fails under the pending row arc_top:equiv:macros: remove the row
+    OPEN  electrical   7 of 19 items passed, 1803 s
+            fail slew/func/SS: 2294 pins over; worst wire28094/A 0.6421 ns (at most 0.25), wire28068/A 0.636 ns (at most 0.25)
+    OPEN  slack        27 of 36 items passed, 1805 s
+            fail setup/func/SS: -0.23183 ns (at least 0), g_column[3].u_column.head_replay$_DFFE_PP_/QN to g_column[4].u_column.head_data[0]$_DFFE_PP_/D; 889 of 19600 endpoints miss, by 53.74 ns in all
+            fail hold/func/SS: -0.07906 ns (at least 0), u_bank1/answer_replay to g_column[1].u_column.u_answer_fifo.entry[101]$_DFF_P_/D; 175 of 19597 endpoints miss, by 4.699 ns in all
+    OPEN  lvs          6 of 7 items passed, 2526 s
+            fail shorts: 1 shorts: VDD to net23377
+    OPEN  clocks       12 of 16 items passed, 2720 s
+            fail port_skew/func/SS/clk: 0.067216 ns (at most 0.05), replay_data[95]$_DFF_P_/CLK at 1.04, mean 0.9732; 187 of 1388 port registers over
+            fail slew/func/TT: 337.25 ps (at most 60), u_ring_node.frame_valid$_SDFF_PN0_/CLK; 89 of 8837 pins over
+    FAIL  ir           2 of 3 items passed, 3008 s
+            fail pending/drop/*: nothing fails under the pending row arc_top:ir:drop/*: remove the row
+    FAIL  routing      4 of 11 items passed, 4252 s
+            fail rules/Short/M6: 40 in .../routing/violations.txt: VDD and net23377 at 147.118 152.080 um, ...
+            fail shorts: 1 shorts: VDD to net23377 on M6 at 147.112 152.080 um
+            fail pending/top_layer: nothing fails under the pending row arc_top:routing:top_layer: remove the row
+    FAIL  drc          3 of 5 items passed, 4643 s
+            fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (143.86, 152.06) in arc_top, (143.86, 152.10) in arc_top, (265.25, 152.06) in arc_top and 1 more; stock blocks have none
+            fail pending/rule/M8.S.5: nothing fails under the pending row arc_top:drc:rule/M8.S.5: remove the row
+    SIGNOFF FAIL arc_top (not signed off): 18 passed; failed: equiv, rtl, macros, routing, ir, drc; open: lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Design, bench, coverage, mutants (29 of 30, and 18 of 20 in control logic),
+gate-level simulation, size, structure, crossings, placement, grid, power,
+parasitics, corners, constraints, exceptions and SDC passed. Four of ST1's misses
+are closed, and their checks failed in ST2 only because their pending rows were
+still there (``nothing fails under the pending row``):
+
+* ``equiv`` and ``rtl``: the ``ring_clk`` chain no longer enters bank 0, so no bank
+  input differs from the RTL.
+* ``macros``: the bank's early and final abstracts now obstruct the same outline.
+* ``ir``: the reworked grid drops 1.18% on VDD and 1.00% on VSS with the bump plan,
+  against 2% (5.30% and 6.86% in ST1).
+
+The M8 wires and their spacing markers are gone too, since the detailed router is
+held to M7. Those rows were taken out of ``signoff/pending``. What still fails
+stands there with its figure: setup, hold, output setup, slew and capacitance,
+port-register skew and clock slew, and the shorts and DRC markers of the one net
+that the detailed route left across bank 1 (``routing``, ``lvs``, ``drc``).
+``levels`` is open because the bank's own run S6 is open. The top's rows of
+``runs/signoff.csv`` are ST2's figures.
