@@ -483,6 +483,39 @@ at FF.
      - 37,853
      - 6,391.4
      - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - TR3, TF3
+     - arc_top
+     - detailed route (32 violations left on one net), fill, GDS by hand
+     - -231.8
+     - -53,845.6
+     - -49.8 (FF)
+     - 276
+     - 32
+     - 37,853
+     - 6,391.4
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - TX2
+     - arc_top
+     - global placement on a scratch copy, to trace the changed ring_clk chain
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - not read
+     - not read
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
+   * - BE1
+     - arc_bank
+     - ECO on a scratch copy of R5 with a changed clock pass
+     - -52.5
+     - not read
+     - -26.5 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Third pass: registered FIFO read side, routed ECO, reworked top grid and tree`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

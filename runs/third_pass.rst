@@ -428,3 +428,77 @@ netlist passed, with the top's 61 ``ring_clk`` flops after the eight banks::
 
 TX2 stopped at global placement, so the flush simulation of a netlist with the
 changed chain has not run, and TF3's netlist keeps the forked chain.
+
+Sign-off and the project's own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs S5, S6 and ST2 are recorded in ``runs/signoff.rst``. The
+project's own scripts ran on F5 and TF3, each in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank (F5)
+     - Top (TF3)
+     - Limit
+   * - SLVT share
+     - 160 of 29,740 cells (0.54%)
+     - 1,684 of 37,853 (4.45%); 2,964 of 275,773 with the banks (1.07%)
+     - at most 32%, passes
+   * - Utilization
+     - cells 48.6% of the rows, cells and macros 60.5% of the core
+     - cells 14.9% of the rows, cells and macros 78.5% of the core
+     - none
+   * - ``clk`` register arrival at SS
+     - 296.9 to 399.2 ps (spread 102.3 ps)
+     - 972.4 to 1,144.4 ps (spread 172.0 ps)
+     - none
+   * - ``clk`` register arrival at FF
+     - 177.7 to 246.0 ps (spread 68.3 ps)
+     - 578.7 to 713.0 ps (spread 134.4 ps)
+     - none
+   * - Stage margins, setup at SS
+     - placement +93.7, tree +23.8, global route +22.2, final +3.2 ps
+     - placement +18.6, tree -73.5, global route -247.1, final -231.8 ps
+     - the stage's margin
+   * - Margin check
+     - passes, no endpoint fails at the end (closest +3.2 ps)
+     - fails, 882 of the 901 endpoints that fail at the end passed placement or the
+       tree with their margin
+     - none hidden
+   * - RC correlation
+     - medians -13.9% to +8.0%, 95th percentiles 28.4% to 70.0%, fails
+     - medians -15.0% to +22.2%, 95th percentiles 31.0% to 54.7%, fails
+     - median within 5%, 95th percentile within 15%
+   * - Scan shift flush
+     - 5 chains, 8,197 bits, passes
+     - fails, chain 4 forked at bank 7 (see above)
+     - every bit through every chain
+   * - Four-state reset
+     - 1,670 signals known in all 1,100 cycles, passes
+     - 13,649 signals known in all 1,100 cycles, passes
+     - no control output or valid bit unknown
+
+Flat timing (``make flat-timing``) read both levels' final netlists and extracted
+wires::
+
+    func_SS   FLAT TIMING FAIL: setup WNS -231.8 ps with 660 failing endpoints; hold WNS -117.4 ps with 474 failing endpoints; 7378 boundary pairs over the skew limit of 15 ps; 1 bank pins without a register on each side
+    func_FF   FLAT TIMING FAIL: hold WNS -53.5 ps with 438 failing endpoints; 2412 boundary pairs over the skew limit of 15 ps; 1 bank pins without a register on each side
+
+The boundary pairs of DR-8 miss the 15 ps budget by up to 149 ps at SS, so the
+top's tree balanced to the banks' views on estimates still parts from them once
+routed. The bank pin without a register is bank 4's ``scan_out[4]``, which the
+forked chain left without a load. The margin check shows that the top's placement
+and tree stages still see neither the routed wires nor the routed clocks: the tree
+stage reads -73.5 ps where the global routes read -247.1 ps.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``8e34f1a``, the registered read side of the answer
+FIFO, which the top's sign-off ST1 called for. No other RTL change was made in this
+pass. Later RTL changes need a reason from a report, a review or a failing test.
+The first candidate is TF3's worst path, from one column's head register through
+the merge's selection and the pop to another column's head reload, but 149 ps of
+its 231.8 ps miss is clock skew, so the top's tree and routing come first.

@@ -8,109 +8,140 @@ requests by source to eight identical bank partitions (`arc_bank`, hardened) and
 merges their answers. Each bank holds four 256x64 result memories, four 256x34 tag
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
-for 1.0 GHz in the ASAP7 kit and one request per cycle; the bank meets that clock,
-the top does not yet (see below).
+for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank meets that clock,
+and the top does not yet (see below).
 
-<img src="runs/arc_bank_final.png" width="300" alt="arc_bank routed and filled, run F3">
-<img src="runs/arc_top_final.png" width="420" alt="arc_top routed and filled, run TF1">
+<img src="runs/arc_bank_final.png" width="300" alt="arc_bank routed and filled, run F5">
+<img src="runs/arc_top_final.png" width="420" alt="arc_top routed and filled, run TF3">
 
-The pictures are the bank routed and filled (run F3) and the top routed and filled
-(run TF1, banks shown by their abstracts, the top's logic in the south strip).
+The pictures show the bank routed and filled (run F5) and the top routed and filled
+(run TF3, banks shown by their abstracts, the top's logic in the south strip).
 
 ## Status
 
-Both levels have been taken from synthesis to GDS in this pass and run through
-`signoff` in both modes, and nothing is signed off. The bank (runs B6 to F3, RTL of
-commit `aad5ebd`, flow of `3a6c0c1`) ends OPEN in sign-off S3: every check passes
-but four, each with its row in `signoff/pending`. The top (runs T7 to TF1, RTL of
-`3a6c0c1`, placed and given its tree through `make`, routed and finished with the
-stage scripts of `520c854` run directly) misses setup by 391.6 ps and hold by
-111.5 ps, and its sign-off ST1 fails; its misses are listed in `signoff/pending`
-too. The RTL is not frozen: the top's worst paths run through the answer FIFOs'
-read multiplexers into the merge in one cycle, which calls for an RTL change at
-the FIFOs' read side (see Closed and open).
+The RTL is frozen at commit `8e34f1a`. Later RTL changes need a reason from a
+report, a review or a failing test, and each one is to be recorded in `runs/`.
+
+The third pass rebuilt both levels through `make` alone, from an empty `build/`,
+on the RTL of `8e34f1a` and the flow of `b954fbd`, and ran `signoff` on each in
+both modes. Nothing is signed off yet.
+
+* The bank (runs B8 to F5) ends OPEN in sign-off S6. Every check passes but two,
+  the clock slew of three register pins (79.0 ps against 60 ps) and the static
+  drop (0.85% on VDD and 0.96% on VSS against 0.5%). Each has its row in
+  `signoff/pending`.
+* The top (runs T10 to TF3) ends FAIL in sign-off ST2. Its detailed route left 32
+  violations on one net across bank 1, and the top was finished by hand from that
+  database so that every other check could judge it. Every miss stands in
+  `signoff/pending` with its figure. Four checks failed only on rows of misses
+  that ST2 found closed, and those rows are gone.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +14.5 ps setup at SS after extraction | run F3, sign-off S3 |
-| Core clock, top | 1.0 GHz at SS | -391.6 ps setup at SS after extraction (TNS -60,595 ps), open | run TF1, sign-off ST1 |
-| Hold | no miss at SS or FF | bank -3.3 ps (SS), -3.7 ps (FF); top -111.5 ps (SS), -58.0 ps (FF), open | sign-off S3, run TF1 |
-| Lookup latency | at most 10 cycles | 9 cycles | sign-off S3, bench `test=latency` |
-| Request rate | at least 0.99 a cycle | 1.0 | sign-off S3, bench `test=workload` |
-| Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 20,604 top synthesized (207,468); 29,626 placed a bank, 35,522 top | runs F3, TF1 |
-| SRAM macros | 72 | 72 | runs F3, TF1 |
-| SLVT share | at most 32% | bank 0.51%; top 6.70% of its own cells, 1.32% with its banks | `make figures` on F3 and TF1 |
-| Bank utilization | 54% at start | 60.4% (cells and macros over core), 48.5% (cells over rows) | `make figures` on F3 |
+| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +3.2 ps setup at SS after extraction | run F5, sign-off S6 |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps setup at SS after extraction (TNS -53,845.6 ps), open | run TF3, sign-off ST2 |
+| Hold | no miss at SS or FF | bank +22.4 ps (SS), +4.8 ps (FF); top -79.1 ps (SS), -49.8 ps (FF), open | run F5, sign-off S6; run TF3, sign-off ST2 |
+| Lookup latency | at most 10 cycles | 9 cycles | sign-off S6, bench `test=latency` |
+| Request rate | at least 0.99 a cycle | 1.0 | sign-off S6, bench `test=workload` |
+| Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 22,506 top synthesized (209,370); 29,740 placed a bank, 37,853 top | runs F5, TF3 |
+| SRAM macros | 72 | 72 | runs F5, TF3 |
+| SLVT share | at most 32% | bank 0.54%; top 4.45% of its own cells, 1.07% with its banks | `make figures` on F5 and TF3 |
+| Bank utilization | 54% at start | 60.5% (cells and macros over core), 48.6% (cells over rows) | `make figures` on F5 |
 | Top aspect | about 1:1.6 | 1:1.50 (546.48 x 365.04 um), open | run T7 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run T7 |
-| Global-route overflow | 0 | bank 0; top 187 tiles, left to the detailed router, open | runs G7, TG6 |
-| Routing layers | top to M7 | top: 543 nets on M8, open | sign-off ST1 |
-| LVS | no short or open | bank passes; top 4 shorts into banks 0 to 3, open | sign-off S3, ST1 |
-| DRC | 0 | bank 0 (sign-off S3); top 0 after the router (run TR1), but 36 M8 spacing markers in sign-off's sampled windows, open | sign-off S3, ST1 |
-| Boundary skew | at most 15 ps | 5,301 top-bank register pairs over the limit at SS, 2,894 at FF, open | `make flat-timing` on F3 and TF1 |
-| Clock slew at registers | at most 60 ps at TT | bank 121.6 ps on 23 pins; top 244.4 ps on 121 pins; open | sign-off S3, ST1 |
-| Static IR drop | 0.5% bank, 2.0% top | bank 1.17%; top 5.30% on VDD and 6.86% on VSS with the bump plan; open | sign-off S3, drop check on TF1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top passes | sign-off S3, ST1 |
-| Coverage | 90% of lines and branches | bank and top above 99% | sign-off S3, ST1 |
-| RC correlation | median 5%, 95th percentile 15% | bank medians -11.6% to +18.0%, 95th percentiles 26.8% to 67.4%; top medians -7.7% to +42.6%, 95th percentiles 31.9% to 74.7%; open | `make figures` on F3 and TF1 |
-| Margin check | no late surprise after extraction | bank passes (closest endpoint +19.3 ps); top fails: 578 of the 613 endpoints that fail at the end passed earlier stages with margin | `make figures` on F3 and TF1 |
-| Scan shift flush | every bit through every chain of the final netlists | bank 5 chains, 8,197 bits; top 6 chains, 72,233 bits; both pass | `make scan-flush-bank`, `scan-flush-top` |
-| Reset | no control output or valid bit unknown after reset | bank 1,670 and top 13,649 signals known; both pass | `make reset-sim-bank`, `reset-sim-top` |
-| Sign-off | SIGNOFF PASS | bank OPEN (S3); top FAIL (ST1) | `runs/signoff.rst` |
+| Global-route overflow | 0 | bank 0; top 276 tiles, left to the detailed router, open | runs G9, TG8 |
+| Routing layers | top to M7 | top: no wire above M7, passes | sign-off ST2 |
+| LVS | no short or open | bank passes; top 1 short (VDD to the net across bank 1), open | sign-off S6, ST2 |
+| DRC | 0 | bank 0; top 32 violations left by the router on one net, and 4 M6 bend markers on it in sign-off's sampled windows, open | sign-off S6, ST2 |
+| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS (worst 149 ps), 2,412 at FF, open | `make flat-timing` on F5 and TF3 |
+| Clock slew at registers | at most 60 ps at TT | bank 79.0 ps on 3 pins, open; top 337.3 ps on 89 pins, open | sign-off S6, ST2 |
+| Static IR drop | 0.5% bank, 2.0% top | bank 0.85% on VDD and 0.96% on VSS, open; top 1.18% on VDD and 1.00% on VSS with the bump plan, passes | sign-off S6, ST2 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 29 and 18 | sign-off S6, ST2 |
+| Coverage | 90% of lines and branches | bank and top above 99% | sign-off S6, ST2 |
+| RC correlation | median 5%, 95th percentile 15% | bank medians -13.9% to +8.0%, 95th percentiles 28.4% to 70.0%; top medians -15.0% to +22.2%, 95th percentiles 31.0% to 54.7%; open | `make figures` on F5 and TF3 |
+| Margin check | no late surprise after extraction | bank passes (closest endpoint +3.2 ps); top fails: 882 of the 901 endpoints that fail at the end passed placement or the tree with their margin | `make figures` on F5 and TF3 |
+| Scan shift flush | every bit through every chain of the final netlists | bank 5 chains, 8,197 bits, passes; top fails, since chain 4 forks at bank 7 (fixed in the configuration after the run, not yet rerun) | `make scan-flush-bank`, `scan-flush-top` |
+| Reset | no control output or valid bit unknown after reset | bank 1,670 signals known, passes; top 13,649 signals known, passes | `make reset-sim-bank`, `reset-sim-top` |
+| Sign-off | SIGNOFF PASS | bank OPEN (S6); top FAIL (ST2) | `runs/signoff.rst` |
 
-The run records are in `runs/` (`runs/index.rst`), the open items of sign-off in
-`signoff/pending`, and the figures of each sign-off run in `runs/signoff.csv`.
+The figures come from runs on the flow of `b954fbd` and the RTL of `8e34f1a`, with
+the top finished by hand through the finish script of `6422f32`. The commits after
+`b954fbd` change the bench, the reset checks, the top's scan configuration (not
+yet rerun, see below) and the records only. The run records are in `runs/`
+(`runs/index.rst`), the open items of sign-off in `signoff/pending`, and the
+figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
 
 Closed: the specification and interface documents, the design review table, the
-two Murphi models, the RTL of both levels, the testbench and its reference model
-(all twelve runs pass at both levels, and on the final netlists from random
-starts), the constraints of both modes, scan at both levels, the flow of both
-levels from synthesis to GDS with no DRC violation left by the router, the bank's
-timing views from its routed and extracted database, the scan shift flush and the
-four-state reset simulation on both final netlists, the figure scripts, flat timing
-across both levels, and CI (7 of 7 steps pass on a clean clone at `91a7d1e`; the later commits change records, documents and pending rows only).
+two Murphi models, the RTL of both levels (frozen), the testbench and its reference
+model (all sixteen bench items pass at both levels, and on the final netlists from
+random starts), the constraints of both modes, scan at the bank, the bank's flow
+from synthesis to GDS through `make` with no DRC violation left by the router and
+with its routed ECO, the top's flow through `make` to its detailed route, the bank's
+timing views written one corner a session from its extracted database, the top's
+static drop with the bump plan, the scan shift flush of the bank's final netlist,
+the four-state reset simulation on both final netlists, the figure scripts, flat
+timing across both levels, and CI (7 of 7 steps pass on a clean clone at `66bb288`;
+the later commits change records, documents, pending rows, the finish script's
+hand-run option and the top's scan configuration).
 
-Open, at the bank (sign-off S3, each in `signoff/pending`): hold of -3.3 ps at the
-head of scan chain 3 and -3.7 ps on one scan link; the clock slew of the port
-registers' leaves (121.6 ps); the slew of 12 pins up to 257.8 ps; the static drop
-of 1.17% in the two rows above the last M6 strap. The routed ECO stage now routes
-clean (run E11), but its clock-leaf splits moved the capture clocks after its hold
-repair, so it left hold at -32.3 ps and stays out of the chain to GDS.
+Open, at the bank (sign-off S6, each in `signoff/pending`):
 
-Open, at the top (sign-off ST1, each in `signoff/pending`): setup (-391.6 ps) on
-the paths from the eight answer FIFOs' read multiplexers through the merge's
-selection to `replay_data` and `verdict_data`, which cross the strip in one cycle;
-the insert buffer's head clock gate, whose 104 registers spread along the strip
-and leave its enable 409 ps of tree, and the port-register skew of 146.1 ps that
-the same spread gives; hold (-111.5 ps at SS) on scan links into answer-FIFO
-entries whose moved clock gates arrive late once routed; 1,993 pins over the slew
-limit, since the top's global-route stage repairs on placement estimates; the
-boundary skew of DR-8 (thousands of pairs over 15 ps in flat timing); four LVS
-shorts into the south banks and the bank LEF differences, because the top was
-placed against the bank's early LEF, whose obstructions stop 0.65 um short; 543
-nets on M8, which also give 36 M8 spacing markers; a static drop of 5.30% on VDD and 6.86% on VSS; the scan chain of
-`ring_clk`, which enters bank 0 through the top's own flops and so rewires a bank
-input that the RTL ties to the port (sign-off `equiv` and `rtl`). The RTL change
-that the first item calls for, a registered read side of the answer FIFO, is not
-made yet, so the RTL is not frozen.
+* The clock slew of three registers (79.0 ps at TT) that hang directly on an upper
+  net of the tree, which the ECO's clock pass split by position with a BUFx24 at
+  each half. A clock pass that moves only the slow registers closed the slew on a
+  scratch copy (run BE1) but lost 52.5 ps of setup and 26.5 ps of hold, so it was
+  not taken.
+* The static drop of 0.85% on VDD and 0.96% on VSS, worst at that BUFx24 and 0.83%
+  in the rows between the north-row memories, which need closer M6 straps.
 
-Open, in the flow: the pre-route RC table misses the correlation limits; the top's
-global-route stage repairs on placement estimates, since repairs on its global
-routes did not finish (runs TG3 to TG6); a change of a shared stage script reruns
-both levels, so the top's stages after its clock tree in this pass ran with the
-stage scripts directly, as the run records say.
+Open, at the top (sign-off ST2, each in `signoff/pending`):
 
-Known weaknesses: the twelve bench runs take about 34 s of the 40 s that signoff
-allows them; one line group of the ring node (a counter read already waiting when a
-core reset begins) is never reached; the fence keeps the order of refused atomics
-only if the transport offers them again in PSN order, which the interface states as
-a port rule and the Murphi models check at two PSNs only; synthesis merges bank 6's
-two reset registers with the top's own, so the top has 14 reset registers where the
-specification plans 16; one core reset register drives every clock-gate enable of
-the top through about 340 ps of buffers (run TC3 removed it with per-group reset
-registers, without moving the worst slack, so that change was not taken).
+* Setup (-231.8 ps at SS) on paths between columns, from one column's head
+  register through the merge's selection and the pop to the reload of another
+  column's head register. The registered FIFO read side of `8e34f1a` removed the
+  read multiplexers from TF1's worst paths (-391.6 ps), and the new worst path has
+  149 ps of clock skew against it and about 200 ps of repeaters on long wires.
+* Hold (-79.1 ps at SS, -49.8 ps at FF) and 2,294 pins over the slew limit, since
+  the top finishes from its detailed route and does not yet run the routed ECO.
+* Port-register skew of 67.2 ps (against 50 ps, down from 146.1 ps in ST1), clock
+  slew of 337.3 ps on 89 pins of long `ring_clk` leaves, and the boundary skew of
+  DR-8 (thousands of pairs over 15 ps in flat timing).
+* One output setup miss of 12.2 ps from bank 4's `scan_out[2]` in the functional
+  mode.
+* The detailed route (run TR3) left 32 violations on one net between two repeaters
+  on either side of bank 1. The global route, which is allowed to overflow, ran it
+  on M6 across the bank's obstruction, and the detailed router could not leave that
+  guide. This gives the `routing`, `lvs` and `drc` misses, and the global route is
+  to leave no overflow over a bank.
+* The scan flush of the final netlists fails, since the top's `ring_clk` flops were
+  hung after bank 7 and forked chain 4. The configuration now hangs them after bank
+  4, the last bank in ring order, and the chain trace of a scratch placement with
+  the change passes (run TX2), but no finished top has the fixed chain yet.
+
+Open, in the flow: the pre-route RC table misses the correlation limits at both
+levels, and the top does not yet run the routed ECO (its finish reads the detailed
+route), so its hold and slew misses on the extracted wires are not repaired.
+
+Known weaknesses:
+
+* Mutants that survive the bench, argued unobservable at the ports but not proven
+  so: at the bank, mutant 90 (`arc_inflight_table`, the reset term of an entry's
+  payload gate enable) and mutant 96 (`arc_ring_node`, `request_start` held at 1 as
+  the condition of the read select's load); at the top, the reset value of the
+  round-robin pointer, the in-flight table's age term and the ring node's
+  settle-count reset.
+* One line group of the ring node (a counter read already waiting when a core reset
+  begins) is never reached.
+* The fence keeps the order of refused atomics only if the transport offers them
+  again in PSN order, which the interface states as a port rule and the Murphi
+  models check at two PSNs only.
+* Synthesis merges bank 6's two reset registers with the top's own, so the top has
+  14 reset registers where the specification plans 16.
+* The bank's runs repeat exactly up to the clock tree at eight threads, but from
+  global route on the second session's figures differ from the first session's by
+  a few picoseconds (runs G8 to F4 against G9 to F5), for a cause not yet traced.
 
 ## Tools
 
@@ -138,7 +169,7 @@ Other targets:
 |---|---|
 | `make bank-place`, `make top-place` | one level to placement, in `build/LEVEL/` |
 | `make bank-cts`, `-grt`, `-route`, `-finish` (and `top-`) | the later stages of a level |
-| `make bank-eco` | the routed ECO stage (not yet in the chain to GDS) |
+| `make bank-eco` | the bank's routed ECO, in two passes (in the bank's chain to GDS) |
 | `make bank-views` | the finished bank's abstract and its SS, TT and FF timing views |
 | `make handoff` | GDS, netlist, SPEF, DEF and SDC of both levels and the bank's views, in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks |
@@ -149,6 +180,10 @@ Other targets:
 | `make bump-plan` | the top's bump plan, `signoff/arc_top.bumps.toml`, from its grid (`make bump-plan-check` compares) |
 | `make model` | both Murphi models (outside CI) |
 | `make tech` | the technology set-up, regenerated from the installed kit |
+
+A detailed route that leaves violations stops `make`. To sign such a level off
+anyway, run `flow/scripts/finish.tcl` by hand with `FINISH_FROM=route_failed`, in
+the environment that `make` gives the stage, as run TF3 did.
 
 `build/` holds every result and is never committed; a stage reruns when the content
 of its inputs changes. The documents are in `doc/` (specification, interface,
