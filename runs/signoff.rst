@@ -260,3 +260,18 @@ port-register skew and clock slew, and the shorts and DRC markers of the one net
 that the detailed route left across bank 1 (``routing``, ``lvs``, ``drc``).
 ``levels`` is open because the bank's own run S6 is open. The top's rows of
 ``runs/signoff.csv`` are ST2's figures.
+
+After the rows were brought to ST2's figures, a run with ``--only`` and an output
+folder of its own (ST2c, on the same database) checked the rows of the checks that
+take less than an hour::
+
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  rtl          6 of 6 items passed, 77 s
+    PASS  macros       7 of 7 items passed, 726 s
+    OPEN  lvs          6 of 7 items passed, 916 s
+    PASS  ir           2 of 2 items passed, 1249 s
+    SIGNOFF PARTIAL arc_top (not signed off): 4 passed; open: lvs; not run: ...
+
+The drop check there reads 1.1754% on VDD (8.23 mV at ``u_bank5``) and 1.0043% on
+VSS. The new rows of ``routing`` and ``drc`` were not run again, so that they match
+their checks rests on ST2's item names only.
