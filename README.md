@@ -83,7 +83,7 @@ timing views written one corner a session from its extracted database, the top's
 static drop with the bump plan, the scan shift flush of the bank's final netlist,
 the four-state reset simulation on both final netlists, the figure scripts, flat
 timing across both levels, and CI (7 of 7 steps pass on a clean clone at `cfb5cdc`,
-in 35 minutes; the later commits change records only).
+in 31 minutes; the later commits change records only).
 
 Open, at the bank (sign-off S6, each in `signoff/pending`):
 
