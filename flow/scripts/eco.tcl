@@ -123,37 +123,36 @@ proc pin_slew {pin} {
     return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
 }
 
-# Route the changed nets in detail, and route the whole block again from its
-# guides if that stops on a pin without an access point (DRT-1231) or leaves
-# violations
-# The router's pin access on a routed block loses the only access point of
-# some untouched scan pins in the crowded fence rows. In runs E23 and E24 it
-# stopped on the SE pins of u_fence.fence_psn[1083] and of a request FIFO flop;
-# destroying the wires of the nets on such a cell and routing again then left 35
-# violations among those nets, and E23, with three more repair nets through the
-# same rows, 164. The route stage, from the same guides on an unrouted block,
-# left none on the same placement (R11).
-proc route_in_detail {drc_report report_stage} {
-    global build_dir
-    set block [ord::get_db_block]
-    # The router's error gives only its code, so its output is read for the pin.
-    set route_command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-    set message [with_output_to_variable route_output $route_command]
-    puts $route_output
-    if {![regexp {\[ERROR } $route_output]} {
-        set violations [drt::detailed_route_num_drvs]
-        if {$violations == 0} {
-            return
-        }
-        set reason "$violations violations"
-    } elseif {[regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
-        set reason "DRT-1231 on $pin_name"
-    } else {
-        write_db $build_dir/${report_stage}_failed.odb
-        fail "the ECO's detailed route stopped: $message"
+# The global router's layer adjustments of the route stage
+# They hold the same values as set_layer_adjustments in the route stage's script
+# (flow/scripts/route.tcl), which must change with them. The ECO's incremental
+# global route ran without them until run E30, so the changed nets' guides took
+# the crowded east column's full track capacity.
+proc set_eco_layer_adjustments {} {
+    global level
+    set adjustments [dict create M2 0.3 M3 0.25 M5 0.1]
+    if {[info exists level(global_route_adjustments)]} {
+        set adjustments [dict merge $adjustments $level(global_route_adjustments)]
     }
+    set tech_db [ord::get_db_tech]
+    set first [[$tech_db findLayer $level(min_layer)] getRoutingLevel]
+    set last [[$tech_db findLayer $level(max_layer)] getRoutingLevel]
+    foreach layer [$tech_db getLayers] {
+        set routing_level [$layer getRoutingLevel]
+        if {$routing_level < $first || $routing_level > $last} {
+            continue
+        }
+        set name [$layer getName]
+        set value [expr {[dict exists $adjustments $name] ? [dict get $adjustments $name] : 0.2}]
+        set_global_routing_layer_adjustment $name $value
+    }
+    puts "flow: the ECO's global route uses the route stage's layer adjustments"
+}
+
+# Destroy the wires of the given signal nets, and return how many had wires
+proc destroy_wires {nets} {
     set destroyed 0
-    foreach net [$block getNets] {
+    foreach net $nets {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             continue
         }
@@ -163,12 +162,91 @@ proc route_in_detail {drc_report report_stage} {
             incr destroyed
         }
     }
-    puts "flow: the route of the changed nets ended with $reason; the wires of all $destroyed routed nets are destroyed and the block is routed again from its guides"
+    return $destroyed
+}
+
+# Run the detailed router; return an empty string, or the pin of a DRT-1231
+# stop; any other error stops the stage
+proc run_detailed_route {drc_report report_stage what} {
+    global build_dir
+    set route_command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+    # The router's error gives only its code, so its output is read for the pin.
     set message [with_output_to_variable route_output $route_command]
     puts $route_output
-    if {[regexp {\[ERROR } $route_output]} {
+    if {![regexp {\[ERROR } $route_output]} {
+        return {}
+    }
+    if {[regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+        return $pin_name
+    }
+    write_db $build_dir/${report_stage}_failed.odb
+    fail "the ECO's detailed route of $what stopped: $message"
+}
+
+# Route the changed nets in detail, and recover when that fails
+# The router's pin access on a routed block loses the only access point of
+# some untouched scan pins in the crowded fence rows. In runs E23, E24, E28 and
+# E30 it stopped on the SE pin of u_fence.fence_psn[1083] (and in E24 on a
+# request FIFO flop's), whether or not a new cell stood beside it. The
+# recovery goes in three steps, each only if the one before left a stop or
+# violations:
+# 1. the wires of the nets on the stopping pin's cell are destroyed and
+#    routed again, for at most two such pins;
+# 2. every signal wire is destroyed, the block is routed globally anew (not
+#    incrementally) with the route stage's settings, and routed in detail as in
+#    the route stage, which left no violation on the placement before the ECO;
+#    from the incremental guides alone, a whole new route left 256 violations
+#    in E28 and 232 in E30;
+# 3. the nets named in the last violations are routed again, at most twice.
+proc route_in_detail {drc_report report_stage} {
+    global build_dir level
+    set block [ord::get_db_block]
+    set pin_name [run_detailed_route $drc_report $report_stage "the changed nets"]
+    for {set retry 1} {$retry <= 2 && $pin_name ne {}} {incr retry} {
+        set inst_name [regsub {/[^/]+$} $pin_name {}]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [regsub -all {\\} $inst_name {}]]
+        }
+        if {$inst eq "NULL"} {
+            fail "DRT-1231 names the pin $pin_name, whose cell is not in the database"
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set destroyed [destroy_wires $nets]
+        puts "flow: the route stopped with DRT-1231 on $pin_name; the wires of the $destroyed nets on its cell are destroyed and routed again"
+        set pin_name [run_detailed_route $drc_report $report_stage "the changed nets"]
+    }
+    if {$pin_name eq {} && [drt::detailed_route_num_drvs] == 0} {
+        return
+    }
+    set reason [expr {$pin_name ne {} ? "DRT-1231 on $pin_name" : "[drt::detailed_route_num_drvs] violations"}]
+
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend signal_nets $net
+        }
+    }
+    set destroyed [destroy_wires $signal_nets]
+    puts "flow: the route of the changed nets ended with $reason; the wires of all $destroyed routed nets are destroyed and the block is routed globally and in detail anew"
+    set_eco_layer_adjustments
+    set arguments [expr {[info exists level(global_route_arguments)] ? $level(global_route_arguments) : {}}]
+    if {[catch {global_route -congestion_iterations 30 \
+            -congestion_report_file $build_dir/reports/${report_stage}_congestion_anew.rpt -verbose {*}$arguments} message]} {
         write_db $build_dir/${report_stage}_failed.odb
-        fail "the ECO's detailed route of the whole block stopped: $message"
+        fail "the ECO's new global route left overflow: $message"
+    }
+    set_routing_layers -signal $level(min_layer)-$level(max_layer) \
+        -clock $level(min_clock_layer)-$level(max_layer)
+    set pin_name [run_detailed_route $drc_report $report_stage "the whole block"]
+    if {$pin_name ne {}} {
+        write_db $build_dir/${report_stage}_failed.odb
+        fail "the ECO's detailed route of the whole block stopped with DRT-1231 on $pin_name"
     }
 
     # Route the nets of the last violations again, at most twice
@@ -176,21 +254,13 @@ proc route_in_detail {drc_report report_stage} {
     # leaf's wire and two signal wires at the leaf driver's output pin, which
     # the last 42 of its 49 iterations had left in place.
     for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-        set nets [violation_nets $drc_report]
-        set destroyed 0
-        foreach net $nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
-        puts "flow: [drt::detailed_route_num_drvs] violations left; the wires of their $destroyed signal nets are destroyed and routed again"
-        set message [with_output_to_variable route_output $route_command]
-        puts $route_output
-        if {[regexp {\[ERROR } $route_output]} {
+        set violations [drt::detailed_route_num_drvs]
+        set destroyed [destroy_wires [violation_nets $drc_report]]
+        puts "flow: $violations violations left; the wires of their $destroyed signal nets are destroyed and routed again"
+        set pin_name [run_detailed_route $drc_report $report_stage "the violations' nets"]
+        if {$pin_name ne {}} {
             write_db $build_dir/${report_stage}_failed.odb
-            fail "the ECO's detailed route of the violations' nets stopped: $message"
+            fail "the ECO's detailed route of the violations' nets stopped with DRT-1231 on $pin_name"
         }
     }
 }
@@ -502,6 +572,7 @@ if {$eco_pass eq "slew"} {
         }
         set before [llength [$block getInsts]]
         set old_cells [lock_placed_cells]
+        set_eco_layer_adjustments
         global_route -start_incremental
         set index 0
         foreach net $slow_nets {
@@ -532,6 +603,7 @@ if {$eco_pass eq "slew"} {
 
 set before [llength [$block getInsts]]
 set old_cells [lock_placed_cells]
+set_eco_layer_adjustments
 global_route -start_incremental
 
 # Split the clock leaves whose far sinks see too slow an edge
