@@ -203,54 +203,85 @@ proc take_bank_pins_off {banks} {
     puts "flow: $count bank clock pins taken off the clock nets"
 }
 
-# Move each clock gate to its registers, and give a copy of the gate to each
-# group of its registers that stands apart along the strip
-# The insert buffer's head gate stood at 409 um, its 101 registers at 124 to
-# 136 um and three more at 391 um. Its subtree alone took 437 ps at SS, against
-# which the tree builder then delayed every other register (run TC5), and the
-# builder's own copies of a gate stay below the column where the gate stands.
-# A copy takes the gate's enables; the gates are then hung on the columns by
-# where their registers are.
+# Leaf groups of a clock gate: at most this many registers within this
+# diameter in um, the tree builder's own leaf cluster (flow/scripts/cts.tcl)
+set gate_leaf_size 16
+set gate_leaf_diameter 20.0
+# Clock gate that drives one leaf group directly
+# At 23 fF its output edge takes 40 ps at TT (the kit's LVT tables), against
+# 88 ps for the RTL's ICGx1, which needed a subtree of the builder's below it.
+# Its enable needs about 48 ps of setup at SS. The DC gates drive harder but
+# need 75 to 96 ps: with ICGx8DC, the input port verdict_ready into a copy of
+# the merge's replay gate kept only 17.6 ps of setup after the tree, 99.5 ps
+# of it the gate's own setup (trial TC8x).
+set gate_leaf_cell ICGx5_ASAP7_75t_L
+
+# Split registers into leaf groups by halving along the longer side of their
+# spread, until each group has at most gate_leaf_size registers within
+# gate_leaf_diameter um; the halving is by sorted position, so it repeats
+proc leaf_groups {iterms} {
+    global gate_leaf_size gate_leaf_diameter
+    set points [lmap iterm $iterms {concat [instance_centre [$iterm getInst]] [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $gate_leaf_size && $width + $height <= $gate_leaf_diameter} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set groups {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        lappend groups {*}[leaf_groups [lmap point $part {lindex $point 2}]]
+    }
+    return $groups
+}
+
+# Give each leaf group of a clock gate's registers its own copy of the gate,
+# beside the group
+# A gate clocked ahead of its registers by a subtree of its own gives the
+# paths into its enable that subtree's delay less time: with the builder's
+# subtrees below the RTL's gates of about 100 registers, the tree clocked the
+# merge's and the columns' gates 180 to 214 ps before the registers that feed
+# their enables, and setup missed by 60.2 ps at global route (trial TG11x). A
+# gate that drives one leaf group directly stands only its own delay and the
+# leaf's wire before its registers. Each copy takes the gate's enables; the
+# largest group keeps the gate itself. The gates are then hung on the columns
+# by where their registers are. Before, copies went only to groups more than
+# 40 um apart along the strip (the insert buffer's head gate stood at 409 um,
+# its 101 registers at 124 to 136 um and three more at 391 um, run TC5).
 proc clone_spread_gates {clock} {
+    global gate_leaf_cell
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set gap 40.0
+    set leaf_master [[ord::get_db] findMaster $gate_leaf_cell]
+    if {$leaf_master eq "NULL"} {
+        fail "no clock gate $gate_leaf_cell in the libraries"
+    }
     set port_net [[$block findBTerm $clock] getNet]
+    set gates 0
     set copies 0
-    set moved 0
     foreach load [net_loads $port_net] {
         set gate [$load getInst]
         if {![string match ICG* [[$gate getMaster] getName]]} {
             continue
         }
-
-        # Cluster the gate's registers along the strip
+        incr gates
         set gated_net [[$gate getFirstOutput] getNet]
-        set sorted [lsort -real -index 0 [lmap iterm [net_loads $gated_net] {list [lindex [instance_centre [$iterm getInst]] 0] $iterm}]]
-        set clusters {}
-        set cluster {}
-        set last {}
-        foreach entry $sorted {
-            lassign $entry x iterm
-            if {$last ne {} && $x - $last > $gap} {
-                lappend clusters $cluster
-                set cluster {}
-            }
-            lappend cluster $iterm
-            set last $x
-        }
-        lappend clusters $cluster
+        set groups [leaf_groups [net_loads $gated_net]]
 
-        # Keep the largest cluster on the gate, at its centroid, and copy the gate for each other
-        set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
-        lassign [pin_centroid [lindex $clusters 0]] x y
+        # Keep the largest group on the gate, at its centroid, and copy the gate for each other
+        set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+        $gate swapMaster $leaf_master
+        lassign [pin_centroid [lindex $groups 0]] x y
         $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        incr moved
         set index 0
-        foreach cluster [lrange $clusters 1 end] {
-            lassign [pin_centroid $cluster] x y
+        foreach group [lrange $groups 1 end] {
+            lassign [pin_centroid $group] x y
             set suffix _copy[incr index]
-            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+            set copy [odb::dbInst_create $block $leaf_master [$gate getName]$suffix]
             set copy_net [odb::dbNet_create $block [$gated_net getName]$suffix]
             $copy_net setSigType CLOCK
             foreach iterm [$gate getITerms] {
@@ -265,17 +296,16 @@ proc clone_spread_gates {clock} {
                     $copy_iterm connect $net
                 }
             }
-            foreach iterm $cluster {
+            foreach iterm $group {
                 $iterm disconnect
                 $iterm connect $copy_net
             }
             $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $copy setPlacementStatus PLACED
             incr copies
-            puts [format "flow: %s copied for %d registers at (%.1f, %.1f) um" [$gate getName] [llength $cluster] $x $y]
         }
     }
-    puts "flow: $moved $clock gates moved to their registers, $copies copies for registers more than $gap um away"
+    puts "flow: $gates $clock gates made $gate_leaf_cell and moved to their largest leaf group, $copies copies for the other leaf groups"
 }
 
 # Build a clock's trunk from its port to one point for each column, and return
@@ -470,7 +500,8 @@ proc strip_nets {clock {kinds {{} _registers}}} {
     return $nets
 }
 
-# Nets that the tree builder builds: each column's strip net and every gated net
+# Nets that the tree builder builds: each column's strip net and the net of
+# every clock gate that does not drive a leaf group directly
 proc tree_nets {} {
     global tree_clocks
     set nets {}
@@ -481,8 +512,10 @@ proc tree_nets {} {
             }
         }
     }
+    # A gate that drives one leaf group directly (clone_spread_gates) gets no
+    # subtree; any other gate's net is built
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $::gate_leaf_cell} {
             lappend nets [[[$inst getFirstOutput] getNet] getName]
         }
     }
