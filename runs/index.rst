@@ -792,6 +792,72 @@ at FF.
      - 39,438
      - not read
      - `Sixth pass: the bank again on a new machine, and new cells kept out of crowded tiles`_
+   * - B14, C20, G23, R13
+     - arc_bank
+     - the bank again on another machine from ``cd67629``; the tree stage differs by one cell's threshold voltage
+     - +24.1 (global route)
+     - 0
+     - +0.6 (global route)
+     - 0
+     - 0
+     - 29,857 (global route)
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - E31, E32, E33, F8
+     - arc_bank
+     - routed ECO (clock, timing and slew passes) and finish, flow of ``f6e308c``
+     - +41.3
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 247,593 with fill
+     - 5,613 (sign-off)
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - S9, S10
+     - arc_bank
+     - sign-off of F8: S9 FAIL on a stale pending row, S10 SIGNOFF PASS
+     - +41.3
+     - 0
+     - +4.9
+     - 0
+     - 0 (sign-off)
+     - not read
+     - 5,613
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TM5
+     - arc_top
+     - placement against B14's early views
+     - +47.2
+     - 0
+     - -3.3 (SS, ideal)
+     - trial, extra passes
+     - not routed
+     - 39,438
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TC8x, TC9x
+     - arc_top
+     - tree trials with a clock gate copy per leaf group (ICGx8DC, ICGx5), on views of R13
+     - +17.6, +32.8
+     - 0
+     - -3.3, -7.0
+     - not routed
+     - not routed
+     - 43,265 (TC8x)
+     - 8,490.8 (TC8x)
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TC10, TG12
+     - arc_top
+     - tree on F8's views and global route, flow of ``b5742a9``
+     - +33.2 (tree), -54.3 (global route)
+     - -433.7 (global route)
+     - -25.7 (FF, global route)
+     - 0
+     - not routed
+     - 42,322 (tree), 44,129 (global route)
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -832,3 +898,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: fifth_pass.rst
 
 .. include:: sixth_pass.rst
+
+.. include:: seventh_pass.rst

@@ -323,3 +323,32 @@ passes, so the port-skew row is gone. The drop is 0.58%, setup +41.8 ps and hold
 +4.9 ps. The slew row now holds S8's figures: five signal pins, the worst on a fence
 flop's net that the ECO's hold repair loaded with a hold buffer after its slew split.
 With the rows as they now stand, every check passes but that one.
+
+S9 and S10, bank, run F8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+S9 ran on the bank of run F8 (seventh pass: the flow of ``cd67629`` with the ECO
+script of ``f6e308c``, on a new machine) with S8's pending row in place::
+
+    FAIL  electrical   19 of 20 items passed, 194 s
+            fail pending/slew/*: nothing fails under the pending row arc_bank:electrical:slew/*: remove the row
+    SIGNOFF FAIL arc_bank (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The routed ECO's slew pass had mended S8's five slow pins, so the row was removed,
+and S10 ran on the same database with no pending row for the bank (excerpt)::
+
+    PASS  electrical   19 of 19 items passed, 181 s
+    PASS  slack        36 of 36 items passed, 182 s
+    PASS  clocks       16 of 16 items passed, 542 s
+    PASS  drc          3 of 3 items passed, 1014 s
+    PASS  lvs          7 of 7 items passed, 278 s
+    PASS  ir           2 of 2 items passed, 1212 s
+    PASS  mutants      2 of 2 items passed, 1133 s
+    PASS  faults       1 of 1 items passed, 629 s
+    SIGNOFF PASS arc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures: setup +41.3 ps and hold +4.9 ps, 62.4 mW, 339,680 um of wire, 5,613
+um2 of cells on an 18,317 um2 die. The mutant check names two survivors, 90 and
+96, which the bench does not kill; they pass the check's limit and stand among the
+known weaknesses with their written argument (*Simulations*). DRC ran on 42 of
+the die's 210 windows, as every bank run did. S10 is the bank's first SIGNOFF PASS.

@@ -1,0 +1,140 @@
+Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves
+---------------------------------------------------------------------------------------------
+
+The machine was replaced again (an AMD EPYC with 15 cores, AVX2 and FMA; the
+processor of the last one was not recorded), and every result was rebuilt through
+``make`` at eight threads in an empty build folder. This machine ran each stage
+about 1.8 to 2.1 times as long as the last: the bank's placement 512 s (279 s), its
+detailed route 51 minutes (24). The bank ran from synthesis to its detailed route
+(B14, C20, G23, R13) with the flow of ``cd67629``, and its routed ECO and finish
+(E31, E32, E33, F8) with the ECO script of ``f6e308c``. Sign-off runs S9 and S10
+read F8. The top was placed again (TM5), its tree tried twice on views of the
+bank's routed database (TC8x, TC9x), and then run through ``make`` on F8's views
+with the tree of ``b5742a9`` (TC10, TG12, TR6).
+
+Repeat on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's placement (B14) gave the same first 20 report lines as B13 (+99.8 ps
+at SS, 26,195 cells), and the top's (TM5) the same as TM4 (+47.2 ps at SS, 39,438
+cells). The tree stage did not repeat: on the same placement figures, C20 has
+29,638 cells as C19 does, but 29,202 LVT and 84 SLVT cells against 29,203 and 83,
+and the same setup slack (+38.7 ps at SS). From there the results part: global
+route G23 read +24.1 ps at SS with 29,857 cells (G22: +23.7 ps, 29,825), and the
+routed ECO's timing pass started from +41.5 ps at SS (E30: +37.8 ps).
+
+Inputs, thread count and tool versions (OpenROAD 26Q2, Yosys 0.69) were the same,
+so the first difference came with the machine, at the tree stage. This is the
+second such case (*Repeatability*, section "Not found and not checked"). Not
+checked: whether the two placement databases are the same byte for byte, since the
+last machine's database is gone; only the report lines were compared. Runs repeat
+on one machine at a fixed thread count, which is what the flow claims. A result
+is tied to the machine that made it.
+
+Bank: routed ECO and finish (E31, E32, E33, F8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes went into the ECO script (``f6e308c``):
+
+* Its incremental global routes now get the route stage's layer adjustments (M2
+  0.3, M3 0.25, M5 0.1, the rest 0.2). Until E30 they ran without any, so the guides
+  of the changed nets could take all of a crowded gcell's tracks.
+* A stopped or unclean detailed route now recovers in three steps: first the wires
+  of the nets on the stopping pin's cell are destroyed and routed again, for at most
+  two such pins (DRT-1231); then every signal wire is destroyed and the block is
+  routed globally anew, not incrementally, with the route stage's settings, and
+  then in detail; then the nets of the last violations are routed again, at most
+  twice.
+
+The clock pass (E31) split no leaf (clock slew within 55 ps at TT; setup +200.4 ps
+and hold +3.6 ps at TT before it) and added no cell, in 79 s. The timing pass (E32)
+started at +41.5 ps of setup and +2.7 ps of hold at SS, and -3.6 ps of hold at FF::
+
+    flow: 20 slow signal nets split by a buffer
+    flow: the ECO added 140 cells
+    flow: 33 of 140 new cells moved out of tiles over 70% of cell area, the farthest by 18.0 um; 0 found no tile within 15 um and stay
+    flow: 140 nets rerouted
+    flow: every signal net is routed
+
+Its first detailed route ended clean: 959 violations after the first iteration, then
+52, 22, 3, 3 and 0, in 22 minutes for the whole pass. No recovery step ran. This run
+can't tell the two changes apart, and it also started from a different database
+than E30 (the tree stage's one-cell difference above). The recovery steps are
+therefore still untried on a real stop.
+
+The slew pass (E33) read four signal nets over 225 ps on E32's extracted wires: the
+fence flop's net ``_02944_`` (driver edge 326.8 ps; S8's worst net), one half of a
+split net (``slew_split_net_47831``, 11 loads), and ``_07519_`` and ``_04600_``
+(driver edges 209.7 and 201.2 ps). It added 5 buffers in one round; the second round
+read none. After it: setup +41.3 ps and hold +19.3 ps at SS, setup +260.9 ps and hold
++4.9 ps at FF. The finish (F8) reports the same slack with fill in place.
+
+Bank sign-off (S9, S10)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+S9 read F8 (``make signoff-bank``, 12 jobs, 19 minutes): 28 checks passed and only
+``electrical`` failed, because nothing failed under its pending slew row
+(``nothing fails under the pending row arc_bank:electrical:slew/*: remove the
+row``). The slew pass had mended the five pins of S8. Its figures: setup +41.3 ps,
+hold +4.9 ps, 62.4 mW, 339,675 um of wire, 5,613 um2 of cells. The row was removed
+and sign-off ran again on the same database (S10)::
+
+    SIGNOFF PASS arc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+S10 is the bank's first SIGNOFF PASS (*Sign-off runs*, section "S9 and S10").
+
+Top: clock gates on their leaves (TC8x, TC9x, TC10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In TG11x the tree clocked the merge's and the columns' clock gates 180 to 214 ps
+before the registers that feed their enables, since the builder hung a subtree of
+its own below each of the RTL's 140 gates (about 100 registers each). The tree
+step now splits each gate's registers into leaf groups of at most 16 within 20 um
+(the builder's leaf cluster) and gives every group its own copy of the gate, which
+drives the group directly. The builder then builds no subtree below a gate.
+
+* TC8x, with ICGx8DC as the copy, on views written from the bank's routed database
+  R13 (a trial folder, not ``make``): setup +17.6 ps at SS after the tree, against
+  +0.8 ps in TC7x. The worst endpoint was a copy of the merge's replay gate, fed
+  from the input port ``verdict_ready``, whose clock now stood 115 ps before the
+  port registers' mean instead of about 180. Of the path's required time, 99.5 ps
+  was the gate's own enable setup. The kit's DC gates need 75 to 96 ps of setup at
+  SS, and ICGx4 and ICGx5 about 48.
+* TC9x, with ICGx5 (40 ps output edge at 23 fF at TT), on the same views: +32.8 ps
+  at SS against the tree stage's margin of 30 ps. The worst endpoints are now the
+  output ``scan_out[1]`` and the merge's buffer registers, not a gate.
+* TC10 (``make``, on F8's views): 139 ``clk`` gates and one ``ring_clk`` gate,
+  1,087 copies in all, 191 clock buffers. Setup +33.2 ps at SS, hold +14.8 ps at SS
+  and -7.0 ps at FF.
+
+Boundary pairs over DR-8's 15 ps did not improve. TC10 has 5,414 ``clk`` pairs
+over the limit: 45 to 191 a bank at SS, worst 37.7 ps; at FF 66 to 178 in the south
+row and 769 to 1,030 in the north row, worst 48.6 ps. The pin buffer trim leaves the
+north banks 11 to 17 ps late at FF while they meet their registers at SS: their
+clock wire crosses the south bank, and a wire's delay does not scale between
+the corners as the cells' delay does.
+
+Top global route (TG12)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No overflow, in 350 s. At global-route parasitics, setup reads -54.3 ps at SS (TNS
+-433.7 ps) and hold -25.7 ps at FF. The worst path runs from column 2's request
+credit counter to column 3's (and then to column 7's), and has 119 ps of clock skew
+against it: launch at 676.2 ps, capture at 557.3 ps. A probe of the grt database
+with a clock-expanded path shows where it comes from. Column 2's six strip delay
+stages (BUFx12f, 60 um apart) take 37 to 41 ps each at global-route parasitics,
+17 to 18 fF a stage, where column 3's take 27 to 30 ps at 13 fF. The tree stage had
+levelled the columns (means 572 to 580 ps at SS) on placement estimates of the same
+wires. The strip stages' wires therefore come out longer on the global route than
+the tree stage estimated, column by column. The fix lies in the tree stage's
+estimate of those wires, or in levelling the columns again after the global route;
+neither is made yet.
+
+Open at the end of the pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's detailed route TR6 on TG12 was still running when the records were
+  written; it, the top's ECO passes, finish, sign-off, scan flush and flat timing
+  are for the next session.
+* The column skew at global route (above) and the boundary pairs over DR-8 stay
+  open.
