@@ -83,6 +83,25 @@ and sign-off ran again on the same database (S10)::
 
 S10 is the bank's first SIGNOFF PASS (*Sign-off runs*, section "S9 and S10").
 
+The project's own scripts on F8 (``make scan-flush-bank reset-sim-bank
+figures-bank``):
+
+* scan flush: ``SCAN FLUSH PASS: 5 chains, 8197 bits checked`` (chains 0 to 3 on
+  ``clk`` with 1,953 flops each, chain 4 on ``ring_clk`` with 65);
+* reset simulation: ``PASS, 1670 signals in 11 groups known in all 1100 cycles``;
+* SLVT share 0.30% (90 of 30,002 cells); utilization 47.9% of the rows (cells),
+  59.9% of the core (cells and memories);
+* insertion at the port registers: ``clk`` 321.0 to 365.1 ps at SS (spread
+  44.2 ps, 291 registers) and 193.3 to 237.0 ps at FF; ``ring_clk`` 157.3 to 179.3 ps
+  at SS and 93.3 to 102.3 ps at FF;
+* margins: no endpoint fails at the end; the derivation from F8 gives 85 ps at
+  placement (table 90), 35 ps after the tree (table 35) and 5 ps at global route
+  (table 20), so the table covers every stage;
+* RC correlation: FAIL, as in every run since the table was fitted: medians
+  -5.1% (M6) to +2.2%, 95th percentiles 31.5% to 57.8% on F8's wires, against the
+  lowest reachable with one value per layer of 23.3% to 41.4%. It stays open with
+  three recorded attempts (*Fifth pass*, section "Layer RC table").
+
 Top: clock gates on their leaves (TC8x, TC9x, TC10)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -8,14 +8,15 @@ requests by source to eight identical bank partitions (`arc_bank`, hardened) and
 merges their answers. Each bank holds four 256x64 result memories, four 256x34 tag
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
-for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank meets that clock
-after extraction, and the top has not yet been rebuilt on its new merge (see
-below).
+for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank is signed off
+(SIGNOFF PASS, sign-off S10 on run F8). The top is not: it has not yet been
+finished on its new merge (see below), so the design as a whole is not signed off.
 
-<img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F6">
+<img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F8">
 
-The picture shows the bank of run F6 (F7 differs only in its tree) without its fill and tap cells: the memories
-along the north edge and on the east side, and the logic in the rest of the core.
+The picture shows the finished bank of run F8 without its fill and tap cells: the
+memories along the north edge and on the east side, and the logic in the rest of
+the core.
 
 ## Status
 
@@ -23,72 +24,65 @@ The RTL is frozen at commit `f351207`. It restructured the top's answer merge in
 two stages after the third pass's sign-off ST2 showed single-cycle paths between
 columns across the whole strip (`runs/merge_change.rst`). Later RTL changes need a
 reason from a report, a review or a failing test, and each one is recorded in
-`runs/`. Nothing is signed off yet.
+`runs/`. The bank is signed off; the top and so the design are not.
 
-* The bank's last finished run is F7 (runs B10 to F7, flow of `66f2b85`), with one
-  miss left in sign-off S8: five signal pins over the 250 ps slew limit (464.6 ps
-  at worst), on two nets that the routed ECO rerouted through the crowded column of
-  logic between the fence rows and the east memories' pins after its slew check.
-  Setup (+41.8 ps), hold, clock slew, port-register skew (24.4 ps), drop (0.58%),
-  DRC, LVS and every other check pass. The ECO now has a slew pass that mends such
-  nets on extracted wires (trial EW1 mended all three nets over 225 ps on F7's
-  database). The bank's next run (B11 to E28, fifth pass) stopped in the ECO's
-  detailed route in the same column, which the tree stage packs to 74% to 92% of
-  cell area in 10 um tiles. Padding at legalization did not spread it (B12x,
-  taken out again), and on a new machine the same run (B13 to E30, sixth pass),
-  with the ECO's new cells kept out of crowded tiles, stopped on the same untouched
-  scan pin; the ECO's route from the incremental global route's guides is the next
-  attempt.
+* The bank's finished run is F8 (seventh pass, runs B14 to F8: the flow of
+  `cd67629` with the routed ECO script of `f6e308c`, which the later commits leave
+  unchanged for the bank), signed off by S10 with SIGNOFF PASS: setup +41.3 ps and
+  hold +4.9 ps after extraction, no slow pin, DRC, LVS, drop and every other check
+  passing. The routed ECO's slew pass mended S8's slow pins, and its timing pass
+  routed clean once its incremental global route got the route stage's layer
+  adjustments (`runs/seventh_pass.rst`). The project's scan flush, reset
+  simulation, SLVT share, utilization, clock figures and margin check pass on F8;
+  the RC correlation does not (see below).
 * The top's figures below are still those of the third pass (runs T10 to TF3,
-  sign-off ST2, RTL of `8e34f1a`), which is superseded. On the new RTL the top has
-  been placed through `make` (TM2, +47.2 ps against a margin of 50 ps), and its new
-  tree and routes have run as trials against the bank's F7 views: the tree (TC7x)
-  clocks each column's registers at 579 to 605 ps at SS (spread 34 to 45 ps) and
-  370 to 387 ps at FF, with 11 to 420 register pairs a bank over DR-8's 15 ps at SS
-  and 63 to 665 at FF; the global route (TG11x) leaves no overflow, at -60.2 ps of
-  setup at SS and -42.6 ps of hold at FF on its estimates; and the detailed route
-  (TR5x), once the trunk's wide rule was kept off M4 and M5, ended with 3 violations
-  at one bank's ring-link pins after 64 iterations. No top has been finished or
-  signed off on the new RTL (`runs/fifth_pass.rst`).
+  sign-off ST2, RTL of `8e34f1a`), which is superseded, wherever no newer run is
+  named. On the new RTL and F8's views the top ran through `make` to its detailed
+  route: placement TM5 (+47.2 ps against a margin of 50 ps), the tree TC10, which
+  now gives every leaf group of a clock gate's registers its own gate (+33.2 ps of
+  setup at SS, where the gates' enables had missed by 60.2 ps at global route in
+  TG11x), and global route TG12 (no overflow, -54.3 ps of setup at SS and -25.7 ps
+  of hold at FF on its estimates, the worst paths between columns against 119 ps of
+  column skew that the global route's wires brought). Its detailed route TR6 was
+  running when this was written; no top has been finished or signed off on the new
+  RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.8 ps setup at SS after extraction | run F7, sign-off S8 |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, -60.2 ps at global route in a trial | run TF3, sign-off ST2; runs TM2, TG11x |
-| Hold | no miss at SS or FF | bank +18.2 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF), open | sign-off S8; sign-off ST2 |
-| Lookup latency | at most 10 cycles | 10 cycles | sign-off S8, bench `test=latency` |
-| Request rate | at least 0.99 a cycle | 1.0 | sign-off S8, bench `test=workload` |
+| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -54.3 ps at global route | run TF3, sign-off ST2; runs TM5, TC10, TG12 |
+| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF), open | run F8, sign-off S10; sign-off ST2 |
+| Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
+| Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
 | SRAM macros | 72 | 72 | runs F7, TM1 |
-| SLVT share | at most 32% | bank 0.30%; top 4.45% of its own cells (superseded) | `make figures` on F7 and TF3 |
-| Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows) | `make figures` on F7 |
-| Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F7, TM1, sign-off S8 |
+| SLVT share | at most 32% | bank 0.30%; top 4.45% of its own cells (superseded) | `make figures` on F8 and TF3 |
+| Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows) | `make figures` on F8 |
+| Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
-| Global-route overflow | 0 | bank 0; top 0 in the trial on the new tree (276 tiles on the superseded top) | runs G21, TG11x, TG8 |
-| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's trial route left 3 violations at bank 5's ring-link pins | sign-off S8, ST2; run TR5x |
-| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, by the tree stage's estimate, 11 to 420 pairs a bank at SS and 63 to 665 at FF (of 1,113), open | `make flat-timing` on F5 and TF3; trial TC7x |
-| Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S8, ST2 |
-| Port-register skew | at most 50 ps | bank 24.4 ps; top 67.2 ps (superseded), open | sign-off S8, ST2 |
-| Insertion at the bank's port registers | reported at SS and FF | 320.6 to 364.7 ps at SS, 193.3 to 236.7 ps at FF | `make figures` on F7 |
-| Slew, signal pins | at most 250 ps | bank 464.6 ps on 5 pins, open; top 2,294 pins (superseded), open | sign-off S8, ST2 |
-| Static IR drop | 1.0% bank, 1.5% top | bank 0.58%; top 1.18% with the bump plan on the superseded top, open | sign-off S8, ST2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S8; bench runs on `f351207` |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off S8; bench runs on `f351207` |
-| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F7: medians -5.1% (M6) to +2.1%, 95th percentiles 31.1% to 58.0%, open | `make figures` on F7 |
-| Margin check | no late surprise after extraction | bank passes (no endpoint fails at F7); top fails on the superseded top (51 of 901), open | `make figures` on F7, TF3 |
-| Scan shift flush | every bit through every chain of the final netlists | bank passes on F5; top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
+| Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G23, TG12, TG8 |
+| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's trial route left 3 violations at bank 5's ring-link pins | sign-off S10, ST2; run TR5x |
+| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, by the tree stage's estimate, 45 to 191 pairs a bank at SS and 66 to 1,030 at FF (of 1,113), open | `make flat-timing` on F5 and TF3; run TC10 |
+| Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S10, ST2 |
+| Port-register skew | at most 50 ps | bank passes; top 67.2 ps (superseded), open | sign-off S10, ST2 |
+| Insertion at the bank's port registers | reported at SS and FF | 321.0 to 365.1 ps at SS, 193.3 to 237.0 ps at FF | `make figures` on F8 |
+| Slew, signal pins | at most 250 ps | bank passes; top 2,294 pins (superseded), open | sign-off S10, ST2 |
+| Static IR drop | 1.0% bank, 1.5% top | bank passes; top 1.18% with the bump plan on the superseded top, open | sign-off S10, ST2 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
+| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F8: medians -5.1% (M6) to +2.2%, 95th percentiles 31.5% to 57.8%, open | `make figures` on F8 |
+| Margin check | no late surprise after extraction | bank passes (no endpoint fails at F8); top fails on the superseded top (51 of 901), open | `make figures` on F8, TF3 |
+| Scan shift flush | every bit through every chain of the final netlists | bank passes on F8 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
 | Reset | no control output or valid bit unknown after reset | bank passes; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
-| Sign-off | SIGNOFF PASS | bank FAIL (S8, one miss open, one stale row since removed); top FAIL (ST2, superseded) | `runs/signoff.rst` |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S10); top FAIL (ST2, superseded), open | `runs/signoff.rst` |
 
-The bank's figures come from run F7 on the flow of `66f2b85` and its sign-off S8;
-the fifth pass (flow of `f5082d5` to `c7f6978`) and the sixth (on a new machine,
-repeating the fifth's stage figures) did not finish a bank, so they stand.
-The top's figures on the new RTL come from placement TM2 through `make` and from
-trials TC7x, TG11x and TR5x, which ran the stage scripts directly against F7's bank
-views; none is a signed-off figure. The run records are in `runs/`
-(`runs/index.rst`, this pass in `runs/fifth_pass.rst`), the open items of sign-off
-in `signoff/pending`, and the figures of each sign-off run in
-`runs/signoff.csv`.
+The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
+`f6e308c`, figures read at `6c224e4`) and its sign-off S10. The top's figures on the
+new RTL come from TM5, TC10 and TG12 through `make` on F8's views (tree of
+`b5742a9`) and from the trial TR5x of the fifth pass; none is a signed-off figure.
+The run records are in `runs/` (`runs/index.rst`, this pass in
+`runs/seventh_pass.rst`), the open items of sign-off in `signoff/pending`, and the
+figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
 
@@ -103,27 +97,21 @@ generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), th
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
 a clean clone at `26a5ea7`, 742 s in the steps side by side on an idle machine).
 
-Open, at the bank (sign-off S8, in `signoff/pending`): five signal pins over the
-slew limit. The routed ECO's new slew pass mends such nets (trial EW1), but the
-bank's runs with it stopped in the ECO's detailed route (E23 to E28, and E30 on a
-new machine) in the column of logic that the tree stage packs to 74% to 92% of cell
-area. Padding at each legalization did not spread that column (trial B12x, taken
-out again in `c7f6978`), and keeping the ECO's new cells out of crowded tiles (E30)
-left the router's stop on the same untouched scan pin and 232 violations after a
-whole new route from the incremental global route's guides
-(`runs/sixth_pass.rst`). No bank has finished on the current flow.
+Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
+simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
+correlation is open with the flow's (below).
 
 Open, at the top (each in `signoff/pending`, with the figures of the superseded top
 of ST2): setup and hold, slew, port-register skew and clock slew, the boundary skew
 of DR-8, the global route's overflow over the banks with the short and DRC markers
 it left, and the scan flush. On the new RTL the tree from the floorplan and the
-global route without overflow have run as trials; the detailed route leaves 3
-violations at bank 5's ring-link pins (TR5x), the tree leaves boundary pairs over 15
-ps at every bank and clocks the merge's and the columns' clock gates 180 to 214 ps
-before the registers that feed their enables, so that the gates' enables from input
-ports and from other columns miss setup at global route (-60.2 ps, TG11x). The top
-now runs the routed ECO (clock, timing and slew passes) in its chain, but no top has
-reached it.
+global route without overflow have run through `make` (TC10, TG12). The clock
+gates now stand on their leaves, so their enables no longer bind; the tree still
+leaves boundary pairs over 15 ps at every bank (66 to 1,030 a bank at FF), and the
+global route's wires set column 2's strip 60 ps later than column 3's, so paths
+between columns miss setup by 54.3 ps on its estimates. The trial route TR5x left 3
+violations at bank 5's ring-link pins. The top runs the routed ECO (clock, timing
+and slew passes) in its chain, but no top has reached it yet.
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
 layer. Three attempts are recorded: the kit's set-up values, a fit to the medians
@@ -154,13 +142,17 @@ Known weaknesses:
   25 C, as the platform's settings do, where the kit's Liberty files say 25 C and
   0 C.
 * The bank's runs repeat exactly on one machine at a fixed thread count (runs G10
-  to G17, R6, R7 and C11 to C13), but the third pass's two sessions differed from
-  global route on by a few picoseconds (runs G8 to F4 against G9 to F5), and in the
-  fifth pass the tree stage C17 differed from C16 by one cell's threshold voltage on
-  a placement whose report repeats B10's, for a cause not found.
-* The router's pin access on a routed bank loses the only access point of some scan
-  flops' SE pins (DRT-1231), on cells that the ECO did not touch; the ECO then
-  routes the whole block again from its guides (runs E24 to E28).
+  to G17, R6, R7 and C11 to C13), but not always across machines: the third pass's
+  two sessions differed from global route on by a few picoseconds (runs G8 to F4
+  against G9 to F5), the fifth pass's tree C17 differed from C16 by one cell's
+  threshold voltage, and on the seventh pass's machine the tree C20 differed from
+  C19 in the same way on a placement whose report repeats B13's. The cause lies in
+  the machine (inputs, threads and tool versions were the same); a result is tied
+  to the machine that made it.
+* The router's pin access on a routed bank lost the only access point of some scan
+  flops' SE pins (DRT-1231) on cells that the ECO did not touch (runs E23 to E30).
+  E32 routed clean, but its recovery steps (the stopping cell's nets, then a new
+  global and detailed route of the whole block) have not yet met a real stop.
 * The ECO's clock pass loads TT alone; its timing and slew passes judge setup at SS
   and hold at SS and FF.
 
