@@ -858,6 +858,17 @@ at FF.
      - 42,322 (tree), 44,129 (global route)
      - not read
      - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TR6
+     - arc_top
+     - detailed route of TG12, stopped with 2 violations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2
+     - not read
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

@@ -145,15 +145,42 @@ stages (BUFx12f, 60 um apart) take 37 to 41 ps each at global-route parasitics,
 17 to 18 fF a stage, where column 3's take 27 to 30 ps at 13 fF. The tree stage had
 levelled the columns (means 572 to 580 ps at SS) on placement estimates of the same
 wires. The strip stages' wires therefore come out longer on the global route than
-the tree stage estimated, column by column. The fix lies in the tree stage's
-estimate of those wires, or in levelling the columns again after the global route;
-neither is made yet.
+the tree stage estimated, column by column. A second probe read the global route's
+guides of the five 60 um stages between each column point and its strip head: the
+guides' half-perimeters sum to 76 to 87 um a stage in the outer columns 0 and 3,
+and to 93 to 107 um in the middle columns 1 and 2, where the north row's buses
+cross the strip on M6 and M7. The middle columns' stage wires are detoured by
+about a quarter. The fix lies in keeping those wires straight (a
+non-default rule or routing them first), in the tree stage's estimate of them, or in
+levelling the columns again after the global route; none is made yet.
+
+Top detailed route (TR6)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+TR6 ran 64 iterations in 73 minutes at eight threads and stopped ``make`` with two
+violations, both shorts on M6 between a top wire and a bank's obstruction, which
+covers M1 to M6 over the whole bank::
+
+    [ERROR FLW-0001] detailed route left 2 violations (build/arc_top/reports/route_drc.rpt, database in build/arc_top/route_failed.odb)
+
+* ``net3073``, from bank 4's ``ring_out_data[31]`` (an M4 pin on its east edge,
+  5.0 um above its south-east corner) to a repeater in the channel below: the
+  wire rises to M6 on the pin itself, 0.267 um inside the bank.
+* ``net15174``, from a repeater to bank 4's ``request_data[5]`` on its west edge:
+  the wire climbs the 4.32 um margin west of bank 0, and one M6 jog to an M7 track
+  ends 0.075 um inside bank 0.
+
+TR5x in the fifth pass left three of the same kind at bank 5's east edge. All five
+lie at a bank's edge where a top wire has to reach an edge pin or turn beside the
+bank, and the router's last choice was to overlap the obstruction. The bank's
+abstract covers its edge pins with the obstruction; a notch in front of each edge
+pin, or keeping M6 jogs off the tracks next to a bank's edge, is the next attempt.
+The top's chain to the ECO and finish therefore stopped here.
 
 Open at the end of the pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top's detailed route TR6 on TG12 was still running when the records were
-  written; it, the top's ECO passes, finish, sign-off, scan flush and flat timing
-  are for the next session.
+* The top's two route violations (TR6, above). The top's ECO passes, finish,
+  sign-off, scan flush and flat timing wait for a clean route.
 * The column skew at global route (above) and the boundary pairs over DR-8 stay
   open.

@@ -43,9 +43,9 @@ reason from a report, a review or a failing test, and each one is recorded in
   setup at SS, where the gates' enables had missed by 60.2 ps at global route in
   TG11x), and global route TG12 (no overflow, -54.3 ps of setup at SS and -25.7 ps
   of hold at FF on its estimates, the worst paths between columns against 119 ps of
-  column skew that the global route's wires brought). Its detailed route TR6 was
-  running when this was written; no top has been finished or signed off on the new
-  RTL.
+  column skew that the global route's wires brought). Its detailed route TR6
+  stopped with two shorts on M6 between top wires and a bank's obstruction at the
+  banks' edges, so no top has been finished or signed off on the new RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -61,7 +61,7 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
 | Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G23, TG12, TG8 |
-| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's trial route left 3 violations at bank 5's ring-link pins | sign-off S10, ST2; run TR5x |
+| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route left 2 shorts with bank obstructions at their edges | sign-off S10, ST2; run TR6 |
 | Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, by the tree stage's estimate, 45 to 191 pairs a bank at SS and 66 to 1,030 at FF (of 1,113), open | `make flat-timing` on F5 and TF3; run TC10 |
 | Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S10, ST2 |
 | Port-register skew | at most 50 ps | bank passes; top 67.2 ps (superseded), open | sign-off S10, ST2 |
@@ -109,8 +109,9 @@ global route without overflow have run through `make` (TC10, TG12). The clock
 gates now stand on their leaves, so their enables no longer bind; the tree still
 leaves boundary pairs over 15 ps at every bank (66 to 1,030 a bank at FF), and the
 global route's wires set column 2's strip 60 ps later than column 3's, so paths
-between columns miss setup by 54.3 ps on its estimates. The trial route TR5x left 3
-violations at bank 5's ring-link pins. The top runs the routed ECO (clock, timing
+between columns miss setup by 54.3 ps on its estimates. The detailed route TR6
+left 2 shorts with the banks' obstructions at their edges (TR5x had left 3 of the
+same kind at bank 5's ring-link pins). The top runs the routed ECO (clock, timing
 and slew passes) in its chain, but no top has reached it yet.
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
