@@ -95,7 +95,8 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `26a5ea7`, 742 s in the steps side by side on an idle machine).
+a clean clone at `537180a`, 1,241 s in the steps side by side, with the top's detailed
+route running beside them; later commits change only records and documents).
 
 Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
 simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
