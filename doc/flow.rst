@@ -94,7 +94,10 @@ change to ``layer_rc.csv`` or ``margins.csv`` reruns every level from synthesis.
 To rerun one stage alone, delete its stamp. To run a stage script by hand, give it
 the environment that ``make`` gives it (``LEVEL``, ``BUILD_DIR``, ``TECH_DIR``,
 ``THREADS`` and the stage's own variable, for example ``ROUTE_STAGE``). A detailed
-route that leaves violations writes ``route_failed.odb`` for diagnosis and stops;
+route that leaves violations destroys the wires of the nets that the violation
+report names and routes again, at most twice (``violation_nets`` in
+``flow/scripts/route_repair.tcl``, which the routed ECO shares); if violations
+are still left, it writes ``route_failed.odb`` for diagnosis and stops;
 no stage takes it, and ``finish.tcl`` accepts only ``route``, ``eco`` and
 ``eco_slew`` as its source. Keep ``THREADS`` the same for every run that you
 compare, because the global and detailed routers give different results at
@@ -362,5 +365,7 @@ Known limits
   and the slew pass's last round by sign-off.
 * A change to a shared stage script or to a file of ``flow/tech/`` reruns both
   levels from the stage that reads it.
-* From global route on, runs on the same inputs and thread count have differed by
-  a few picoseconds between sessions, for a cause not yet traced.
+* Runs on the same inputs and thread count repeat on one machine, but not always
+  across machines: on two machines the tree stage differed from an earlier one by
+  one cell's threshold voltage, on the same placement figures, and the results
+  parted from there (*Run records*, seventh pass).

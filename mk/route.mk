@@ -35,7 +35,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
 
 # Global route with repair at its parasitics
 $(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
-	$(call hash_inputs,$< flow/scripts/route.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION))
+	$(call hash_inputs,$< flow/scripts/route.tcl flow/scripts/route_repair.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/%/grt.odb: $(BUILD)/%/stamps/grt
 	$(call run_stage,$*,grt,ROUTE_STAGE=global $(OPENROAD) flow/scripts/route.tcl)
@@ -43,7 +43,7 @@ $(BUILD)/%/grt.odb: $(BUILD)/%/stamps/grt
 # Detailed route; the thread count is part of the stamp, since the router's
 # result depends on it
 $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
-	$(call hash_inputs,$< flow/scripts/route.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+	$(call hash_inputs,$< flow/scripts/route.tcl flow/scripts/route_repair.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 	$(call run_stage,$*,route,ROUTE_STAGE=detail $(OPENROAD) flow/scripts/route.tcl)
@@ -58,19 +58,19 @@ ECO_LEVELS := arc_bank arc_top
 FINISH_FROM = $(if $(filter $(ECO_LEVELS),$*),eco_slew,route)
 
 $(BUILD)/%/stamps/eco_clock: $(BUILD)/%/route.odb FORCE
-	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+	$(call hash_inputs,$< flow/scripts/eco.tcl flow/scripts/route_repair.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
 $(BUILD)/%/eco_clock.odb: $(BUILD)/%/stamps/eco_clock
 	$(call run_stage,$*,eco_clock,ECO_PASS=clock $(OPENROAD) flow/scripts/eco.tcl)
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/eco_clock.odb FORCE
-	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+	$(call hash_inputs,$< flow/scripts/eco.tcl flow/scripts/route_repair.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
 	$(call run_stage,$*,eco,ECO_PASS=timing $(OPENROAD) flow/scripts/eco.tcl)
 
 $(BUILD)/%/stamps/eco_slew: $(BUILD)/%/eco.odb FORCE
-	$(call hash_inputs,$< flow/scripts/eco.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+	$(call hash_inputs,$< flow/scripts/eco.tcl flow/scripts/route_repair.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
 $(BUILD)/%/eco_slew.odb: $(BUILD)/%/stamps/eco_slew
 	$(call run_stage,$*,eco_slew,ECO_PASS=slew $(OPENROAD) flow/scripts/eco.tcl)

@@ -869,6 +869,17 @@ at FF.
      - not read
      - not read
      - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TR6r-x
+     - arc_top
+     - trial: TR6's two violation nets destroyed and routed again
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

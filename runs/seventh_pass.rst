@@ -170,17 +170,28 @@ covers M1 to M6 over the whole bank::
   the wire climbs the 4.32 um margin west of bank 0, and one M6 jog to an M7 track
   ends 0.075 um inside bank 0.
 
+A trial on TR6's database (TR6r-x, the stage's commands run by hand with eight
+threads) destroyed the wires of the two nets and ran the detailed router again:
+13 violations after its first iteration, then 11, 5, 8 and 0, with no violation left,
+in 40 minutes. The route stage now does the same when violations are left, for at
+most two rounds, with the violation report's nets (``route_repair.tcl``, shared
+with the routed ECO). No stage run through ``make`` has used it yet. The bank's
+route needed no round, so its F8 result is what the new stage gives it too, but the
+bank reruns from global route under ``make`` because the script changed.
+
 TR5x in the fifth pass left three of the same kind at bank 5's east edge. All five
 lie at a bank's edge where a top wire has to reach an edge pin or turn beside the
 bank, and the router's last choice was to overlap the obstruction. The bank's
 abstract covers its edge pins with the obstruction; a notch in front of each edge
 pin, or keeping M6 jogs off the tracks next to a bank's edge, is the next attempt.
-The top's chain to the ECO and finish therefore stopped here.
+The top's chain to the ECO and finish stopped there.
 
 Open at the end of the pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top's two route violations (TR6, above). The top's ECO passes, finish,
-  sign-off, scan flush and flat timing wait for a clean route.
+* The top's route through ``make`` with the route stage's new rounds, then its ECO
+  passes, finish, sign-off, scan flush and flat timing. A trial of the ECO passes
+  on TR6r-x's database was started at the end of the session and is not recorded
+  here.
 * The column skew at global route (above) and the boundary pairs over DR-8 stay
   open.

@@ -1,6 +1,7 @@
 # Timing repair on the routed database
 
 source flow/scripts/back_end.tcl
+source flow/scripts/route_repair.tcl
 
 # Run the ECO in three passes
 # The clock pass splits slow clock leaves, and the timing pass splits slow nets and
@@ -263,39 +264,6 @@ proc route_in_detail {drc_report report_stage} {
             fail "the ECO's detailed route of the violations' nets stopped with DRT-1231 on $pin_name"
         }
     }
-}
-
-# Signal nets named in a detailed-route violation report
-# A report that names no signal net, or a net that is not in the database,
-# stops the stage.
-proc violation_nets {drc_report} {
-    set block [ord::get_db_block]
-    set channel [open $drc_report]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name in {VDD VSS}} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [regsub -all {\\} $name {}]]
-        }
-        if {$net eq "NULL"} {
-            fail "the violation report $drc_report names the net $name, which is not in the database"
-        }
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[lsearch -exact $nets $net] < 0} {
-            lappend nets $net
-        }
-    }
-    if {[llength $nets] == 0} {
-        fail "the violation report $drc_report names no signal net"
-    }
-    return $nets
 }
 
 # Move each new cell whose 5 um tile is crowded to the nearest tile that can take it

@@ -1,6 +1,7 @@
 # Routing
 
 source flow/scripts/back_end.tcl
+source flow/scripts/route_repair.tcl
 set route_stage $::env(ROUTE_STAGE)
 if {$route_stage ni {global detail}} {
     fail "ROUTE_STAGE must be global or detail, not $route_stage"
@@ -152,6 +153,23 @@ set drc_report $build_dir/reports/route_drc.rpt
 set_routing_layers -signal $level(min_layer)-$level(max_layer) \
     -clock $level(min_clock_layer)-$level(max_layer)
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+# Route the nets of the last violations again, at most twice
+# The top's route TR6 ended with two shorts on M6 between top wires and a bank's
+# obstruction at the banks' edges, after its last 30 iterations had left them in
+# place. With the wires of those two nets destroyed, a new detailed route of the
+# same database ended with none (trial TR6r-x).
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    set nets [violation_nets $drc_report]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "flow: [drt::detailed_route_num_drvs] violations left; the wires of their [llength $nets] signal nets are destroyed and routed again"
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
     write_db $build_dir/route_failed.odb

@@ -27,8 +27,9 @@ reason from a report, a review or a failing test, and each one is recorded in
 `runs/`. The bank is signed off; the top and so the design are not.
 
 * The bank's finished run is F8 (seventh pass, runs B14 to F8: the flow of
-  `cd67629` with the routed ECO script of `f6e308c`, which the later commits leave
-  unchanged for the bank), signed off by S10 with SIGNOFF PASS: setup +41.3 ps and
+  `cd67629` with the routed ECO script of `f6e308c`; a later commit gives the
+  route stage rounds that reroute violation nets, which the bank's route did not
+  need, so the bank reruns from global route under `make`), signed off by S10 with SIGNOFF PASS: setup +41.3 ps and
   hold +4.9 ps after extraction, no slow pin, DRC, LVS, drop and every other check
   passing. The routed ECO's slew pass mended S8's slow pins, and its timing pass
   routed clean once its incremental global route got the route stage's layer
@@ -45,7 +46,9 @@ reason from a report, a review or a failing test, and each one is recorded in
   of hold at FF on its estimates, the worst paths between columns against 119 ps of
   column skew that the global route's wires brought). Its detailed route TR6
   stopped with two shorts on M6 between top wires and a bank's obstruction at the
-  banks' edges, so no top has been finished or signed off on the new RTL.
+  banks' edges. Routed again with those two nets' wires destroyed, the same
+  database ended with none (trial TR6r-x), and the route stage now does that
+  itself; no top has yet been finished or signed off on the new RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
