@@ -880,6 +880,17 @@ at FF.
      - not read
      - not read
      - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TE1x
+     - arc_top
+     - trial: routed ECO on TR6r-x; clock pass, timing pass stopped on a pin name
+     - -45.8 (before repair)
+     - not read
+     - -47.7 (FF, before repair)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

@@ -190,8 +190,24 @@ Open at the end of the pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The top's route through ``make`` with the route stage's new rounds, then its ECO
-  passes, finish, sign-off, scan flush and flat timing. A trial of the ECO passes
-  on TR6r-x's database was started at the end of the session and is not recorded
-  here.
+  passes, finish, sign-off, scan flush and flat timing.
+
+Top routed ECO, first trial (TE1x)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO passes ran by hand on TR6r-x's database. The clock pass split no leaf (at
+TT before it: setup +81.3 ps, hold -43.7 ps). On the extracted wires, the timing
+pass read setup -45.8 ps and hold -41.0 ps at SS, and hold -47.7 ps at FF, and then
+stopped before any repair::
+
+    [ERROR FLW-0001] the slew report names u_bank6/request_data[5], which is neither a pin nor a port
+
+The ECO looked pins up by their escaped names only. A bus bit of a hardened
+block's pin is found only by its plain name: in a probe on the same database the
+escaped name found no pin and the plain name found the pin and its net. The ECO
+now tries the plain name when the escaped one finds nothing. The bank never hit
+this, since no slow net of the bank ends on a memory's bus pin. The pass was
+started again with the fix at the end of the session and is not recorded here.
+
 * The column skew at global route (above) and the boundary pairs over DR-8 stay
   open.

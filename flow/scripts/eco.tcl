@@ -101,6 +101,11 @@ proc slow_signal_nets {limit} {
             fail "cannot read the slew report's line: $line"
         }
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        # A bus bit of a hardened block's pin is found by its unescaped name
+        # (u_bank6/request_data[5] in the top's trial TE1x)
+        if {$pin eq {}} {
+            set pin [get_pins -quiet $pin_name]
+        }
         if {$pin eq {}} {
             set port [get_ports -quiet [string map {[ \\[ ] \\]} $pin_name]]
             if {$port eq {}} {
