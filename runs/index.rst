@@ -891,6 +891,17 @@ at FF.
      - not read
      - not read
      - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
+   * - TE2x
+     - arc_top
+     - trial: timing pass again with the pin-name fix, stopped on overlaps of up-sized locked cells (DPL-0033)
+     - -45.8 (before repair)
+     - not read
+     - -47.7 (FF, before repair)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Seventh pass: the bank finished through the routed ECO, the top's clock gates on their leaves`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

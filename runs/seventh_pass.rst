@@ -206,8 +206,23 @@ The ECO looked pins up by their escaped names only. A bus bit of a hardened
 block's pin is found only by its plain name: in a probe on the same database the
 escaped name found no pin and the plain name found the pin and its net. The ECO
 now tries the plain name when the escaped one finds nothing. The bank never hit
-this, since no slow net of the bank ends on a memory's bus pin. The pass was
-started again with the fix at the end of the session and is not recorded here.
+this, since no slow net of the bank ends on a memory's bus pin.
+
+The timing pass ran again with that fix (TE2x). It split 465 slow nets, and setup
+repair resized 106 cells: 23 were sized up and 83 changed threshold voltage. Hold
+repair inserted 33 buffers. The pass added 2,022 cells in all; 139 were steered out
+of crowded tiles, and 386 found no tile within 15 um. Legalization placed every new
+cell, but the placement check then stopped the pass::
+
+    [ERROR DPL-0033] detailed placement checks failed.
+
+It listed 15 overlaps, such as ``place13802 (BUFx2) overlaps place13706
+(BUFx6f)``. Each lies between cells that the ECO locked in place, one of them a
+cell that setup repair had sized up to a wider cell. Sizing with
+``-match_cell_footprint`` does not keep a cell's width in this kit, and a locked
+cell is not moved by legalization. The bank's timing pass sized no cell up. The
+fix is to leave each resized cell unlocked for legalization and reroute the nets
+on it, or to keep sizing to cells of equal width. It is not made yet.
 
 * The column skew at global route (above) and the boundary pairs over DR-8 stay
   open.

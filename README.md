@@ -98,8 +98,8 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `537180a`, 1,241 s in the steps side by side, with the top's detailed
-route running beside them; later commits change only records and documents).
+a clean clone at `42667fe`, 1,120 s in the steps side by side, with a top trial
+running beside them; later commits change only records and documents).
 
 Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
 simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
@@ -116,7 +116,10 @@ global route's wires set column 2's strip 60 ps later than column 3's, so paths
 between columns miss setup by 54.3 ps on its estimates. The detailed route TR6
 left 2 shorts with the banks' obstructions at their edges (TR5x had left 3 of the
 same kind at bank 5's ring-link pins). The top runs the routed ECO (clock, timing
-and slew passes) in its chain, but no top has reached it yet.
+and slew passes) in its chain. By-hand trials on the rerouted database read
+-45.8 ps of setup and -47.7 ps of hold before repair. The timing pass then stopped
+on overlaps between locked cells that setup repair had sized up (TE2x), which is
+the next fix.
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
 layer. Three attempts are recorded: the kit's set-up values, a fit to the medians
