@@ -35,7 +35,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
 
 # Global route with repair at its parasitics
 $(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
-	$(call hash_inputs,$< flow/scripts/route.tcl flow/scripts/route_repair.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION))
+	$(call hash_inputs,$< flow/scripts/route.tcl flow/scripts/route_repair.tcl $(wildcard flow/$*/cts_steps.tcl) $(BACK_END_COMMON),$(OPENROAD_VERSION))
 
 $(BUILD)/%/grt.odb: $(BUILD)/%/stamps/grt
 	$(call run_stage,$*,grt,ROUTE_STAGE=global $(OPENROAD) flow/scripts/route.tcl)

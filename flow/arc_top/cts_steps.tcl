@@ -951,9 +951,18 @@ proc balance_columns {clock banks chains pairs insertion} {
 }
 
 # Legalize, estimate and time, then give each bank's offset from its registers
+# On the global routes the changed nets are routed again first, and the
+# router is left ready for the next change.
+set balance_wires placement
 proc measure_offsets {clock banks pairs insertion} {
     detailed_placement
-    estimate_parasitics -placement
+    if {$::balance_wires eq "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
     sta::worst_slack_cmd max
     return [bank_offsets $clock $banks $pairs $insertion]
 }
@@ -1165,6 +1174,53 @@ proc after_tree {} {
     }
     report_columns $::build_dir/reports/cts_columns.rpt $banks $insertion
     protect_clock_buffers
+}
+
+# Balance the columns again on the global routes
+# A column's delay line can detour around crowded M6 in the strip, which the
+# placement estimates do not see: on the global route of trial TG15x, column
+# 2's six stages took 232 ps against column 3's 174 ps, with 117 ps of skew
+# on the worst path. ring_clk is left as built, since its pairs are not held
+# to the bank skew limit.
+proc after_global_route {} {
+    global layout
+    set block [ord::get_db_block]
+    set banks [bank_instances]
+    set layout [floorplan_layout $banks]
+    set insertion [port_insertion]
+    report_columns $::build_dir/reports/grt_columns_before.rpt $banks $insertion -global_routing
+
+    # Free the tree buffers for the changes, and number new ones after the old
+    set highest 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]] && [regexp {(\d+)$} [$inst getName] -> number]} {
+            set highest [expr {max($highest, $number)}]
+        }
+        if {[$inst isDoNotTouch] && [string match clkbuf_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    set ::buffer_index $highest
+
+    set ::balance_wires global_routing
+    global_route -start_incremental
+    set clock clk
+    set chains [dict create]
+    dict for {bank inst} $banks {
+        set drive [$block findInst clkbuf_bank${bank}_${clock}_drive]
+        set pin_buffer [$block findInst clkbuf_bank${bank}_${clock}_pin]
+        if {$drive eq "NULL" || $pin_buffer eq "NULL"} {
+            fail "bank $bank has no $clock drive or pin buffer"
+        }
+        dict set chains $bank [list $drive $pin_buffer]
+    }
+    set pairs [facing_pairs $clock $banks]
+    balance_columns $clock $banks $chains $pairs $insertion
+    global_route -end_incremental
+    set ::balance_wires placement
+
+    protect_clock_buffers
+    report_columns $::build_dir/reports/grt_columns.rpt $banks $insertion -global_routing
 }
 
 # Keep the repairs off the clock buffers

@@ -121,6 +121,15 @@ if {$route_stage eq "global"} {
         detailed_placement
         global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
     }
+
+    # Run the level's own steps on the global routes
+    if {[file exists flow/$level(top)/cts_steps.tcl]} {
+        source flow/$level(top)/cts_steps.tcl
+        if {[info commands after_global_route] ne {}} {
+            after_global_route
+        }
+    }
+
     check_placement -verbose
     global_connect
     check_supplies
