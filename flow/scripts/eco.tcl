@@ -59,6 +59,13 @@ write_spef $spef"
             >& $build_dir/logs/${stage}_extract.log} message] || ![file exists $spef]} {
         fail "extraction of $stage failed, see $build_dir/logs/${stage}_extract.log: $message"
     }
+
+    # Estimate every net before reading the extraction, so that the nets that
+    # the repairs make or change get placement estimates. On the extraction
+    # alone the resizer timed them on wire-load models (EST-0027), and at the
+    # top a hold cell that drove 26 fF of wire took 357 ps at SS (trial
+    # TE4x).
+    estimate_parasitics -placement
     foreach corner $back_end_corners {
         read_spef -corner $corner $spef
     }
