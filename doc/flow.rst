@@ -50,7 +50,7 @@ clock tree on.
      - ``cts.odb`` with the tree, setup and hold repaired to the tree's margins
    * - Global route
      - ``make grt``, ``flow/scripts/route.tcl`` (``ROUTE_STAGE=global``)
-     - ``cts.odb``
+     - ``cts.odb``, ``flow/LEVEL/cts_steps.tcl`` if present
      - ``grt.odb`` with the guides, repaired to the global-route margins
    * - Detailed route
      - ``make route``, ``flow/scripts/route.tcl`` (``ROUTE_STAGE=detail``)
@@ -152,7 +152,9 @@ run.
    * - ``cts_steps.tcl``
      - Optional. ``before_tree`` and ``after_tree`` run around the tree builder,
        for example to split the clock into branches or to hang hardened blocks on
-       them.
+       them. ``after_global_route`` runs in the global-route stage once the
+       design is routed, for example to balance the branches again on the
+       global routes.
 
 The bank needs only the first three files. The top uses all five, because its
 registers are pulled into the strip under their banks and its clock is built as a
@@ -376,7 +378,17 @@ Known limits
 * The routed ECO repairs on one extraction per pass (per round in the slew
   pass): cells that a pass adds have no extracted wires until the next pass
   reads them, so each pass's own repairs are judged only by the pass after it,
-  and the slew pass's last round by sign-off.
+  and the slew pass's last round by sign-off. Each pass makes placement
+  estimates of every net before it reads the extraction, so that a net that a
+  repair makes or changes is timed on its estimated wire. Without them the
+  resizer timed such nets on wire-load models (``EST-0027``), and at the top a
+  hold cell on 26 fF of wire took 357 ps once routed (*Run records*, tenth
+  pass).
+* At the top, the tree stage balances the columns on placement estimates, and
+  the global-route stage balances them again on the global routes, since a
+  column's delay line can detour around crowded M6 in the strip. The register
+  groups inside a column are levelled only on placement estimates: levelled
+  again on the global routes they spread further (*Run records*, tenth pass).
 * The routed ECO locks the placed cells while the legalizer places its new ones.
   Setup repair may size a locked cell up to a wider one, since
   ``-match_cell_footprint`` does not keep the width in this kit; a cell whose type

@@ -1045,6 +1045,83 @@ at FF.
      - as TM5
      - not read
      - `Ninth pass: the router's markers checked on the written database`_
+   * - E41
+     - arc_bank
+     - ``make bank-finish`` on ``c6c0eab``: the timing pass again, the same database as E38
+     - as E38
+     - not read
+     - as E38
+     - 0
+     - 0
+     - as E38
+     - as E38
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TG17x
+     - arc_top
+     - trial: global route with the columns balanced again on the global routes (``cc11fba``), TC10's tree
+     - -17.1 (global route)
+     - -58.7 (global route)
+     - -18.7 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TG18x
+     - arc_top
+     - trial: TG17x with the register groups levelled again on the global routes; worse, not kept
+     - -42.4 (global route)
+     - -129.0 (global route)
+     - -35.7 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TR11x
+     - arc_top
+     - trial: detailed route of TG17x; 6 markers at bank 5's ring output pins, 3 after two rounds of rerouting; failed
+     - -71.2 (extracted, SS)
+     - not read
+     - -57.1 (FF, extracted)
+     - 0
+     - 3
+     - not read
+     - not read
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TE4x (again)
+     - arc_top
+     - trial: TE4x's timing pass again on TR9x; routed clean, but setup -112.4 ps after it (new nets timed on wire-load models); slew pass stopped
+     - -112.4 (after the timing pass)
+     - -9,718.1 (after the timing pass)
+     - -24.1 (FF, after the timing pass)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - G28, R17, E42, E43, E44
+     - arc_bank
+     - ``make bank-finish`` on ``2f222b2`` from global route; the finish's input hash unchanged, so F8 and S10 stand
+     - +41.3
+     - 0.0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - as F8
+     - as F8
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TC11, TG19
+     - arc_top
+     - ``make top-grt`` on ``2f222b2``: the tree as TC10 (+33.2 ps) and the global route with the column balance
+     - -20.0 (global route)
+     - -129.2 (global route)
+     - -17.2 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1091,3 +1168,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: eighth_pass.rst
 
 .. include:: ninth_pass.rst
+
+.. include:: tenth_pass.rst

@@ -50,18 +50,27 @@ reason from a report, a review or a failing test, and each one is recorded in
   trial TR8; the top now lowers M3 alone in the channels. With that, trial TG15x
   routed globally with no overflow (-51.5 ps at SS), and its detailed route TR9x
   passed the route stage after one round of rerouting five nets at bank 5's ring
-  pins: the first routed top on the new RTL with no standing marker. The routed
-  ECO's timing pass on it (trial TE4x) read -64.8 ps of setup and -60.1 ps of hold
-  and split 451 slow nets (2,258 cells); its route had not ended when this README
-  was written. Paths between columns still miss by about 50 ps at global route
-  because column 2's clock delay line detours on the global route's wires, which
-  the tree stage does not see. No top has yet been finished or signed off on the
-  new RTL.
+  pins: the first routed top on the new RTL with no standing marker.
+* In the tenth pass (`runs/tenth_pass.rst`) the global-route stage balances the
+  top's columns again on the global routes, since column 2's clock delay line
+  detoured around crowded M6 in the strip: through `make` (TC11, TG19) setup at
+  global route came to -20.0 ps at SS (-51.5 ps before), with no overflow. Its
+  trial route TR11x failed with 3 standing markers at bank 5's ring output pins
+  after two rounds of rerouting, whose guides drop through a global-route column
+  that the bank's edge splits; TR9x's clean round had been luck. On TR11x's
+  extracted wires setup reads -71.2 ps at SS: input ports into column 0's
+  registers, whose clock arrives 126 ps before the port budget's reference, so
+  the columns part again between the global routes and the extracted wires.
+  The routed ECO had timed the nets that it makes on wire-load models, which took
+  TE4x from -64.8 ps to -112.4 ps of setup; it now estimates them from their
+  placement. The bank ran again through `make` on that flow (G28 to E44) and
+  its result came out unchanged, so F8 and S10 stand. No top has yet been
+  finished or signed off on the new RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -54.3 ps at global route (-51.5 ps with M3 lowered in the channels) | run TF3, sign-off ST2; runs TM5, TC10, TG12, TG13, trial TG15x |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -20.0 ps at global route with the columns balanced on the global routes (-51.5 ps before), -71.2 ps on the extracted wires of the failed route TR11x, open | run TF3, sign-off ST2; runs TM5, TC11, TG19, trials TG15x, TG17x, TR11x |
 | Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF), open | run F8, sign-off S10; sign-off ST2 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
@@ -71,9 +80,9 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows) | `make figures` on F8 |
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
-| Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G26, TG12, TG8, trial TG15x |
-| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR7 ended on 2 router markers that its written database does not hold; trial TR9x passed the route stage with no standing marker | sign-off S10, ST2; runs TR6, TR7, trial TR9x |
-| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, by the tree stage's estimate, 45 to 191 pairs a bank at SS and 66 to 1,030 at FF (of 1,113), open | `make flat-timing` on F5 and TF3; run TC10 |
+| Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG19, TG8 |
+| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR7 ended on 2 router markers that its written database does not hold; trial TR9x passed the route stage with no standing marker, and trial TR11x failed it with 3 at bank 5's ring output pins | sign-off S10, ST2; runs TR6, TR7, trials TR9x, TR11x |
+| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, on the global routes, 7,192 of 17,808 pairs at SS and FF over the limit (10,935 before the columns were balanced again), open | `make flat-timing` on F5 and TF3; run TG19 |
 | Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S10, ST2 |
 | Port-register skew | at most 50 ps | bank passes; top 67.2 ps (superseded), open | sign-off S10, ST2 |
 | Insertion at the bank's port registers | reported at SS and FF | 321.0 to 365.1 ps at SS, 193.3 to 237.0 ps at FF | `make figures` on F8 |
@@ -88,12 +97,12 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S10); top FAIL (ST2, superseded), open | `runs/signoff.rst` |
 
 The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
-`f6e308c`, figures read at `6c224e4`) and its sign-off S10. The top's figures on the
-new RTL come from TM5, TC10 and TG12 through `make` on F8's views (tree of
-`b5742a9`) and from the trials TG15x, TR9x and TE4x of the ninth pass (route
-scripts of `6a7e9da`, the same as at `c874440`); none is a signed-off figure.
-The run records are in `runs/` (`runs/index.rst`, this pass in
-`runs/ninth_pass.rst`), the open items of sign-off in `signoff/pending`, and the
+`f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
+database on the flow of `2f222b2` (G28 to E44). The top's figures on the new RTL
+come from TM5, TC11 and TG19 through `make` on F8's views (flow of `2f222b2`) and
+from the trials TG15x, TG17x, TR9x, TR11x and TE4x of the ninth and tenth passes;
+none is a signed-off figure. The run records are in `runs/` (`runs/index.rst`,
+this pass in `runs/tenth_pass.rst`), the open items of sign-off in `signoff/pending`, and the
 figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
@@ -119,17 +128,16 @@ Open, at the top (each in `signoff/pending`, with the figures of the superseded 
 of ST2): setup and hold, slew, port-register skew and clock slew, the boundary skew
 of DR-8, the routed ECO and the finish, and the scan flush. On the new RTL the tree
 from the floorplan and the global route without overflow have run through `make`
-(TC10, TG12), and the detailed route has passed the route stage by hand (TR9x).
-The clock gates now stand on their leaves, so their enables no longer bind; the
-tree still leaves boundary pairs over 15 ps at every bank (66 to 1,030 a bank at
-FF). Paths between columns miss setup by about 50 ps at global route: column 2's
-clock delay line detours around crowded M6 in the strip on the global route's
-wires (16 to 18 fF a stage against 13 fF on placement estimates), which the tree
-stage, balancing on placement estimates, does not see (TG15x); giving those nets
-the trunk's double-width rule made it worse (TGD1x, -182.0 ps). The routed ECO
-still adds over 2,000 cells in the strip: 451 slow nets on TR9x against 465 before
-the channels were lowered (TE4x, TE3x), so the channel runs were not the main
-source of them, and TE3x's route after such an ECO stayed at 423 violations.
+(TC11, TG19), and the detailed route has passed the route stage by hand once
+(TR9x) and failed it once (TR11x). The clock gates now stand on their leaves, so
+their enables no longer bind. The global-route stage balances the columns on the
+global routes, which brought setup there from -51.5 ps to -20.0 ps, but the tree
+still leaves 7,192 boundary pair checks over 15 ps on the global routes, and on
+extracted wires the columns part again (-71.2 ps on TR11x). The next change is a
+balance on the extracted clock wires in the ECO's clock pass. The route stage
+cannot clear shorts at bank 5's ring output pins whose guides drop through a
+global-route column split by the bank's edge (TR11x). The routed ECO still adds
+about 2,000 cells in the strip (447 slow nets split on TR11x, 451 on TR9x).
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
 layer. Three attempts are recorded: the kit's set-up values, a fit to the medians
