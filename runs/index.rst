@@ -1122,6 +1122,17 @@ at FF.
      - not read
      - not read
      - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TE5x
+     - arc_top
+     - trial: the ECO's clock and timing passes on TR11x's failed route, with the estimates of new nets; 447 slow nets split, 1,885 cells added; still routing at the record
+     - -71.2 (before repair)
+     - -2,947.9 (before repair)
+     - -57.1 (FF, before repair)
+     - 0
+     - not read
+     - not read
+     - not read
+     - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

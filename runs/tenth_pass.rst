@@ -243,3 +243,19 @@ moved setup to -143.2 ps on its estimated wire. The slew
 pass of TE4x was stopped in its first round's detailed route once the cause was
 known, to free its threads for the bank. The change is an input of the bank's
 ECO stages too, so the bank runs them again.
+
+Trial TE5x: the ECO with the estimates on TR11x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see the ECO's change at the top before the pin fix, the ECO's passes ran by
+hand on TR11x's failed route (its 3 markers at bank 5 included), seven threads,
+scripts of ``2f222b2``. This is a trial on a database that did not pass the
+route stage, and no figure of it can stand for the top. The clock pass read
+setup +56.6 ps and hold -55.1 ps at TT and added no cell. The timing pass read
+setup -71.2 ps and hold -55.5 ps at SS and -57.1 ps at FF, split 447 slow nets
+and added 1,885 cells (TE4x: 2,258), and its log has no ``EST-0027``. By the
+resizer's own figures its setup repair ended at +0.122 ps and its hold repair at
++0.416 ps with 16 hold cells, where TE4x's ended at -15.9 ps. Its detailed route
+stopped once on ``DRT-1231`` at ``u_merge.buffer_data[651]``'s scan enable, and
+the pass's recovery step was routing again when this record was written, so the
+figures on its extracted wires are not recorded here.

@@ -116,9 +116,9 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `c874440`, 1,076 s in the steps side by side, with a top ECO
-trial running beside them; later commits change only the run records, the flow
-guide and the README).
+a clean clone at `57c5d53`, 1,382 s in the steps side by side, with a top ECO
+trial running beside them; later commits change only the run records and the
+README).
 
 Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
 simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
