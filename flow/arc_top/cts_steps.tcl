@@ -1221,6 +1221,114 @@ proc after_global_route {} {
 
     protect_clock_buffers
     report_columns $::build_dir/reports/grt_columns.rpt $banks $insertion -global_routing
+    widen_edge_guides $banks
+}
+
+# Give the guides at a bank's edge the global-route cell beyond it
+# The global router's cells are 0.57 um wide from the die's origin, and a
+# bank's edge splits the cell that holds it: at bank 1's and bank 5's east
+# edges only 0.108 um of that cell lies outside the bank's M1 to M6
+# obstruction, and at the north row's south edges only 0.090 um. The router
+# still counts tracks there, and the guides of the nets to bank 5's ring output
+# pins climbed on M7 up that column and dropped to the M4 pins inside it. The
+# detailed router cannot leave its guides, so its via stack stood between the
+# obstruction and the next wire, and the shorts on M6 moved from height to
+# height through every round of rerouting (trials TR9x and TR11x). Each guide
+# of a net to a bank pin that enters such a split cell beside the bank gets a
+# copy, on the same layers, in the next cell outward, so that the detailed
+# router can jog out of the bank's edge on the pin's layer and climb outside
+# it. A copy only adds room inside the global route's own corridor; no guide
+# is taken away.
+proc widen_edge_guides {banks} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [lsort -integer -unique [$grid getGridX]]
+    set ys [lsort -integer -unique [$grid getGridY]]
+    set zones {}
+    dict for {bank inst} $banks {
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        # Each zone: the split cell's span across the edge, its shifted span
+        # outward, the bank's span along the edge, and the edge's direction
+        foreach {edge coordinate lines outward} [list west $x0 $xs -1 east $x1 $xs 1 south $y0 $ys -1 north $y1 $ys 1] {
+            set low {}
+            set high {}
+            foreach line $lines {
+                if {$line <= $coordinate} {
+                    set low $line
+                } elseif {$high eq {}} {
+                    set high $line
+                }
+            }
+            if {$low eq {} || $high eq {} || $low == $coordinate} {
+                continue
+            }
+            set pitch [expr {$high - $low}]
+            set span [expr {$outward > 0 ? [list $high [expr {$high + $pitch}]] : [list [expr {$low - $pitch}] $low]}]
+            set along [expr {$edge in {west east} ? [list $y0 $y1] : [list $x0 $x1]}]
+            set vertical [expr {$edge in {west east}}]
+            lappend zones [list $inst $low $high {*}$span {*}$along $vertical]
+        }
+    }
+    set added 0
+    set widened 0
+    set seen [dict create]
+    dict for {bank inst} $banks {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            # A net that enters a zone beside its bank gets a copy of each of
+            # its guides in the split cells from four cells before the bank's
+            # span to four after it, so that the copies also meet the net's
+            # guides where it turns outside the bank
+            set copies {}
+            set guides [$net getGuides]
+            foreach zone $zones {
+                lassign $zone zone_inst low high shift_low shift_high along_low along_high vertical
+                set reach [expr {4 * ($shift_high - $shift_low)}]
+                set enters 0
+                set candidates {}
+                foreach guide $guides {
+                    set box [$guide getBox]
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] gx0 gy0 gx1 gy1
+                    if {$vertical} {
+                        lassign [list $gx0 $gx1 $gy0 $gy1] across_low across_high along_from along_to
+                    } else {
+                        lassign [list $gy0 $gy1 $gx0 $gx1] across_low across_high along_from along_to
+                    }
+                    if {$across_low >= $high || $across_high <= $low
+                            || $along_from >= $along_high + $reach || $along_to <= $along_low - $reach} {
+                        continue
+                    }
+                    if {$along_from < $along_high && $along_to > $along_low} {
+                        set enters 1
+                    }
+                    if {$vertical} {
+                        set copy [list $shift_low $gy0 $shift_high $gy1]
+                    } else {
+                        set copy [list $gx0 $shift_low $gx1 $shift_high]
+                    }
+                    lappend candidates [list [$guide getLayer] [$guide getViaLayer] $copy]
+                }
+                if {$enters} {
+                    lappend copies {*}$candidates
+                }
+            }
+            if {$copies eq {}} {
+                continue
+            }
+            foreach copy [lsort -unique $copies] {
+                lassign $copy layer via_layer rect
+                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$rect] 0
+                incr added
+            }
+            incr widened
+        }
+    }
+    puts "flow: [llength $zones] bank edges split a global-route cell; $added guides added beside them on $widened nets"
 }
 
 # Keep the repairs off the clock buffers
