@@ -64,7 +64,7 @@ $(BUILD)/%/eco_clock.odb: $(BUILD)/%/stamps/eco_clock
 	$(call run_stage,$*,eco_clock,ECO_PASS=clock $(OPENROAD) flow/scripts/eco.tcl)
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/eco_clock.odb FORCE
-	$(call hash_inputs,$< flow/scripts/eco.tcl flow/scripts/route_repair.tcl flow/scripts/route_check.tcl $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
+	$(call hash_inputs,$< flow/scripts/eco.tcl flow/scripts/route_repair.tcl flow/scripts/route_check.tcl $(wildcard flow/$*/eco_steps.tcl) $(if $(wildcard flow/$*/eco_steps.tcl),$(wildcard flow/$*/cts_steps.tcl)) $(BACK_END_COMMON),$(OPENROAD_VERSION) threads $(THREADS))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
 	$(call run_stage,$*,eco,ECO_PASS=timing $(OPENROAD) flow/scripts/eco.tcl)

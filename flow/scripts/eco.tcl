@@ -613,6 +613,14 @@ set old_cells [lock_placed_cells]
 set_eco_layer_adjustments
 global_route -start_incremental
 
+# Run the level's own steps on the extracted wires, before the timing pass
+# splits and repairs anything (flow/LEVEL/eco_steps.tcl, at the top the
+# columns' balance)
+if {$eco_pass eq "timing" && [file exists flow/$level(top)/eco_steps.tcl]} {
+    source flow/$level(top)/eco_steps.tcl
+    eco_timing_steps
+}
+
 # Split the clock leaves whose far sinks see too slow an edge
 if {$eco_pass eq "clock"} {
     # Sign-off allows 60 ps at the clock pins at TT. Leaves of 12 to 17 flops along

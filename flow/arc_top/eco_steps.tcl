@@ -1,0 +1,272 @@
+# Top steps of the routed ECO
+
+# The helpers of the top's tree (bank_instances, bank_offsets, delay_chain and
+# the rest) come from its tree steps. Sourcing them only defines procedures and
+# settings, and this file is an input of the ECO's passes alone, so the tree,
+# the global route and the detailed route keep their results when it changes.
+source flow/$level(top)/cts_steps.tcl
+
+# Balance the columns again on the extracted wires
+# The global-route stage balances the columns on the global router's wires,
+# timed with the layer RC table. On the extraction of trial TR11x's route, the
+# column means at SS parted from 11 ps to 75 ps (column 1 alone by 43.5 ps),
+# although every delay-line wire of the four columns kept its global route's
+# length and layers within 4 um (probe PB4). Column 1's stages drive their
+# 60 um on M6 in the strip, and each such stage reads about 5 ps more on the
+# extraction than on the table, whose M6 figure was fitted on the bank's
+# sparser M6; columns 0 and 2 run mostly on M4 and read as estimated. So the
+# columns are set once more here, where the extraction is read.
+#
+# Only the chains' ends change: a stage is taken out next to the strip head or
+# the bank's pin buffer, or added beside it, so that no routed stage moves. The nets of a taken-out stage lose their wires and are
+# routed again with the ECO's new cells. Each change is timed at once: the
+# nets that it makes are estimated from their placement, and every other net
+# keeps its extraction. Each bank's pin buffer is then sized again against
+# its registers at SS and FF, as the tree stage does.
+proc eco_timing_steps {} {
+    global layout
+    set block [ord::get_db_block]
+    set banks [bank_instances]
+    set layout [floorplan_layout $banks]
+    set insertion [port_insertion]
+    report_extracted_columns $::build_dir/reports/eco_columns_before.rpt $banks $insertion
+
+    # Free the tree buffers for the changes, and number new ones after the old
+    set highest 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]] && [regexp {(\d+)$} [$inst getName] -> number]} {
+            set highest [expr {max($highest, $number)}]
+        }
+        if {[$inst isDoNotTouch] && [string match clkbuf_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    set ::buffer_index $highest
+
+    set clock clk
+    set chains [dict create]
+    dict for {bank inst} $banks {
+        set drive [$block findInst clkbuf_bank${bank}_${clock}_drive]
+        set pin_buffer [$block findInst clkbuf_bank${bank}_${clock}_pin]
+        if {$drive eq "NULL" || $pin_buffer eq "NULL"} {
+            fail "bank $bank has no $clock drive or pin buffer"
+        }
+        dict set chains $bank [list $drive $pin_buffer]
+    }
+    set pairs [facing_pairs $clock $banks]
+    balance_extracted_columns $clock $banks $chains $pairs $insertion
+
+    protect_clock_buffers
+    report_extracted_columns $::build_dir/reports/eco_columns.rpt $banks $insertion
+}
+
+# Report the columns on the wires as they stand
+# report_columns (flow/arc_top/cts_steps.tcl) estimates every net first, which
+# would drop the extraction, so its estimate is stood down while it reports.
+proc report_extracted_columns {path banks insertion} {
+    rename ::estimate_parasitics ::estimate_parasitics_held
+    proc ::estimate_parasitics {args} {}
+    set failed [catch {report_columns $path $banks $insertion} message options]
+    rename ::estimate_parasitics {}
+    rename ::estimate_parasitics_held ::estimate_parasitics
+    if {$failed} {
+        return -options $options $message
+    }
+}
+
+# Time the wires as they stand and give each bank's offset from its registers
+proc extracted_offsets {clock banks pairs insertion} {
+    sta::worst_slack_cmd max
+    return [bank_offsets $clock $banks $pairs $insertion]
+}
+
+# Delay in ps at SS that a chain's end stage adds: from its input to the pin
+# that it drives, or {} without a stage
+proc end_stage_delay {clock iterm kind} {
+    set stage [lindex [delay_chain $iterm $kind] 0]
+    if {$stage eq {}} {
+        return {}
+    }
+    set at_pin [dict get [pin_arrival [iterm_pin $iterm] $clock] SS]
+    set at_stage [dict get [pin_arrival [iterm_pin [buffer_input $stage]] $clock] SS]
+    return [expr {$at_pin - $at_stage}]
+}
+
+# Timer pin of a tree cell's pin
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Add (steps > 0) or take out (steps < 0) stages at a chain's end, in front of
+# the pin, without moving the routed stages
+# A new stage stands beside the pin's cell, so that the last stage's routed
+# wire still runs to about the same place and the new stage adds about its own
+# delay; a stage is taken out next to the pin. Each net that a change makes or
+# alters is estimated from its placement at once. Returns the names of the
+# nets whose wires must be routed again.
+proc change_chain_end {clock iterm kind steps} {
+    global strip_stage_cell
+    set rerouted {}
+    for {set step 0} {$step < -$steps} {incr step} {
+        set stage [lindex [delay_chain $iterm $kind] 0]
+        if {$stage eq {}} {
+            break
+        }
+        set input_net [[buffer_input $stage] getNet]
+        remove_clock_buffer $stage
+        lappend rerouted [$input_net getName]
+        estimate_net [$input_net getName]
+    }
+    for {set step 0} {$step < $steps} {incr step} {
+        lassign [instance_centre [$iterm getInst]] x y
+        set driver_net [$iterm getNet]
+        set stage [insert_clock_buffer $driver_net [list $iterm] $strip_stage_cell [buffer_name $clock $kind] $x $y]
+        lappend rerouted [$driver_net getName]
+        estimate_net [$driver_net getName]
+        estimate_net [[[$stage getFirstOutput] getNet] getName]
+    }
+    return $rerouted
+}
+
+# Estimate one net from its placement, leaving every other net's parasitics
+proc estimate_net {name} {
+    set net [get_nets -quiet $name]
+    if {$net eq {}} {
+        fail "no net $name to estimate"
+    }
+    est::estimate_parasitic_net $net
+}
+
+# Steps that bring an offset nearest zero: an offset over zero asks for
+# delay. A stage is added when the offset is at least 0.6 of the delay that
+# one new stage adds, and taken out when it is at least 0.6 of what the end
+# stage adds.
+proc chain_steps {offset add_delay end_delay count} {
+    if {$offset > 0} {
+        if {$offset < 0.6 * $add_delay} {
+            return 0
+        }
+        return [expr {max(1, int(round($offset / $add_delay)))}]
+    }
+    if {$count == 0 || $end_delay eq {} || -$offset < 0.6 * $end_delay} {
+        return 0
+    }
+    return -1
+}
+
+# Set each column's strip stages, then each bank's own stages, on the
+# extracted wires, then size each bank's pin buffer
+# As in balance_columns (flow/arc_top/cts_steps.tcl), a column's strip stages
+# meet its later bank, and each bank's own stages bring it to its registers.
+# A new stage's delay is learned from each addition, starting from 25 ps, a
+# BUFx12f stage with little wire; a stage is taken out only one at a time,
+# judged by what it adds on the extracted wires.
+proc balance_extracted_columns {clock banks chains pairs insertion} {
+    global trim_cells layout
+    set block [ord::get_db_block]
+    set rerouted {}
+    set heads [dict create]
+    set index 0
+    foreach column [dict get $layout columns] {
+        dict set heads $index [$block findInst clkbuf_${clock}_strip_head$index]
+        incr index
+    }
+    set offsets [extracted_offsets $clock $banks $pairs $insertion]
+    puts "flow: $clock on the extracted wires, bank offsets at SS [dict map {bank corners} $offsets {format %.1f [dict get $corners SS]}]"
+    set add_delays [dict map {index head} $heads {expr {25.0}}]
+    for {set round 0} {$round < 4} {incr round} {
+        set changed [dict create]
+        set latest_now [column_latest $offsets]
+        dict for {index latest} $latest_now {
+            set pin [buffer_input [dict get $heads $index]]
+            set count [llength [delay_chain $pin strip_delay]]
+            set steps [chain_steps $latest [dict get $add_delays $index] [end_stage_delay $clock $pin strip_delay] $count]
+            if {$steps != 0} {
+                lappend rerouted {*}[change_chain_end $clock $pin strip_delay $steps]
+                dict set changed $index $steps
+            }
+        }
+        if {[dict size $changed] == 0} {
+            break
+        }
+        set offsets [extracted_offsets $clock $banks $pairs $insertion]
+        dict for {index latest} [column_latest $offsets] {
+            if {[dict exists $changed $index] && [dict get $changed $index] > 0} {
+                set observed [expr {([dict get $latest_now $index] - $latest) / [dict get $changed $index]}]
+                if {$observed > 5.0} {
+                    dict set add_delays $index $observed
+                }
+            }
+        }
+        puts "flow: $clock strip stages set on the extracted wires, [dict map {index head} $heads {llength [delay_chain [buffer_input $head] strip_delay]}] stages, bank offsets at SS [dict map {bank corners} $offsets {format %.1f [dict get $corners SS]}]"
+    }
+
+    # Bring each bank to its registers with its own stages
+    # A bank's offset is its registers' arrival less the top registers', so a
+    # bank under zero asks for delay in front of its pin.
+    set add_delays [dict map {bank chain} $chains {expr {25.0}}]
+    for {set round 0} {$round < 4} {incr round} {
+        set changed [dict create]
+        set now $offsets
+        dict for {bank corners} $offsets {
+            set pin [buffer_input [lindex [dict get $chains $bank] end]]
+            set count [llength [delay_chain $pin bank_delay]]
+            set steps [chain_steps [expr {-[dict get $corners SS]}] [dict get $add_delays $bank] \
+                [end_stage_delay $clock $pin bank_delay] $count]
+            if {$steps != 0} {
+                lappend rerouted {*}[change_chain_end $clock $pin bank_delay $steps]
+                dict set changed $bank $steps
+            }
+        }
+        if {[dict size $changed] == 0} {
+            break
+        }
+        set offsets [extracted_offsets $clock $banks $pairs $insertion]
+        dict for {bank steps} $changed {
+            if {$steps > 0} {
+                set observed [expr {([dict get $offsets $bank SS] - [dict get $now $bank SS]) / $steps}]
+                if {$observed > 5.0} {
+                    dict set add_delays $bank $observed
+                }
+            }
+        }
+        puts "flow: $clock bank stages set on the extracted wires, bank offsets at SS [dict map {bank corners} $offsets {format %.1f [dict get $corners SS]}]"
+    }
+
+    # Size each bank's pin buffer nearest its registers at both corners
+    set best [dict create]
+    set sizes [dict map {bank chain} $chains {[[lindex $chain end] getMaster] getName}]
+    foreach cell $trim_cells {
+        dict for {bank chain} $chains {
+            [lindex $chain end] swapMaster [[ord::get_db] findMaster $cell]
+        }
+        dict for {bank corners} [extracted_offsets $clock $banks $pairs $insertion] {
+            set worst [expr {max(abs([dict get $corners SS]), abs([dict get $corners FF]))}]
+            if {![dict exists $best $bank] || $worst < [lindex [dict get $best $bank] 0]} {
+                dict set best $bank [list $worst $cell [dict get $corners SS] [dict get $corners FF]]
+            }
+        }
+    }
+    dict for {bank choice} $best {
+        set pin_buffer [lindex [dict get $chains $bank] end]
+        $pin_buffer swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+        puts [format "flow: bank %d %s pin buffer %s (was %s), pairs off by %.1f ps at SS and %.1f ps at FF" $bank $clock \
+            [lindex $choice 1] [dict get $sizes $bank] [lindex $choice 2] [lindex $choice 3]]
+    }
+
+    # The nets of taken-out stages keep wires to pins that they no longer
+    # reach, so they are routed again
+    set destroyed 0
+    foreach name [lsort -unique $rerouted] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "flow: $clock columns set on the extracted wires; $destroyed changed clock nets lose their wires"
+}
