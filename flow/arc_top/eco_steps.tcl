@@ -11,11 +11,11 @@ source flow/$level(top)/cts_steps.tcl
 # timed with the layer RC table. On the extraction of trial TR11x's route, the
 # column means at SS parted from 11 ps to 75 ps (column 1 alone by 43.5 ps),
 # although every delay-line wire of the four columns kept its global route's
-# length and layers within 4 um (probe PB4). Column 1's stages drive their
-# 60 um on M6 in the strip, and each such stage reads about 5 ps more on the
-# extraction than on the table, whose M6 figure was fitted on the bank's
-# sparser M6; columns 0 and 2 run mostly on M4 and read as estimated. So the
-# columns are set once more here, where the extraction is read.
+# length and layers within 4 um (probe PB4). Column 1's stages all drive their
+# 60 um on M6 in the strip, and each wire read 2.3 to 5.5 ps more on the
+# extraction than on the layer RC table, which was fitted on the bank's
+# wires; the M4 wires of columns 0 and 2 read about as estimated or less. So
+# the columns are set once more here, where the extraction is read.
 #
 # Only the chains' ends change: a stage is taken out next to the strip head or
 # the bank's pin buffer, or added beside it, so that no routed stage moves. The nets of a taken-out stage lose their wires and are
