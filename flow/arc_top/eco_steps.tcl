@@ -138,17 +138,19 @@ proc estimate_net {name} {
 }
 
 # Steps that bring an offset nearest zero: an offset over zero asks for
-# delay. A stage is added when the offset is at least 0.6 of the delay that
-# one new stage adds, and taken out when it is at least 0.6 of what the end
-# stage adds.
+# delay. A stage is added when the offset is over half the delay that one new
+# stage adds, and taken out when it is over half of what the end stage adds,
+# that is whenever the change leaves the offset smaller. With 0.6, as the tree
+# stage has it, trial TE6x left column 2's later bank 13.4 ps off at SS and
+# its pin buffer's size could not bring it within 17.6 ps.
 proc chain_steps {offset add_delay end_delay count} {
     if {$offset > 0} {
-        if {$offset < 0.6 * $add_delay} {
+        if {$offset <= 0.5 * $add_delay} {
             return 0
         }
         return [expr {max(1, int(round($offset / $add_delay)))}]
     }
-    if {$count == 0 || $end_delay eq {} || -$offset < 0.6 * $end_delay} {
+    if {$count == 0 || $end_delay eq {} || -$offset <= 0.5 * $end_delay} {
         return 0
     }
     return -1
@@ -158,6 +160,7 @@ proc chain_steps {offset add_delay end_delay count} {
 # extracted wires, then size each bank's pin buffer
 # As in balance_columns (flow/arc_top/cts_steps.tcl), a column's strip stages
 # meet its later bank, and each bank's own stages bring it to its registers.
+# A change is made whenever it leaves the offset smaller (chain_steps).
 # A new stage's delay is learned from each addition, starting from 25 ps, a
 # BUFx12f stage with little wire; a stage is taken out only one at a time,
 # judged by what it adds on the extracted wires.
