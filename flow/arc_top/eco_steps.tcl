@@ -54,10 +54,40 @@ proc eco_timing_steps {} {
         dict set chains $bank [list $drive $pin_buffer]
     }
     set pairs [facing_pairs $clock $banks]
+    set ::eco_estimated_nets {}
     balance_extracted_columns $clock $banks $chains $pairs $insertion
 
     protect_clock_buffers
+    read_extraction_again
     report_extracted_columns $::build_dir/reports/eco_columns.rpt $banks $insertion
+}
+
+# Bring the parasitics back to the extraction, with the changed nets estimated
+# Each change to the database leaves its nets on the estimator's list of nets
+# to estimate again, and the resizer refuses to start with that list not empty
+# (EST-0104, trial TE6x's timing pass at its first split). Only a whole
+# estimate empties it, so every net is estimated from its placement, the
+# extraction of the pass's source stage is read again at every corner (as
+# extract_stage in flow/scripts/eco.tcl reads it), and the nets that the
+# balance made or changed are estimated again over it.
+proc read_extraction_again {} {
+    global back_end_corners
+    set spef $::build_dir/${::source_stage}_extracted.spef
+    if {![file exists $spef]} {
+        fail "the extraction $spef is missing"
+    }
+    estimate_parasitics -placement
+    foreach corner $back_end_corners {
+        read_spef -corner $corner $spef
+    }
+    set count 0
+    foreach name [lsort -unique $::eco_estimated_nets] {
+        if {[get_nets -quiet $name] ne {}} {
+            estimate_net $name
+            incr count
+        }
+    }
+    puts "flow: the extraction read again, $count changed clock nets estimated from their placement"
 }
 
 # Report the columns on the wires as they stand
@@ -135,6 +165,7 @@ proc estimate_net {name} {
         fail "no net $name to estimate"
     }
     est::estimate_parasitic_net $net
+    lappend ::eco_estimated_nets $name
 }
 
 # Steps that bring an offset nearest zero: an offset over zero asks for
