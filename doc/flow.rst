@@ -60,7 +60,8 @@ clock tree on.
      - ``make eco-slew``, ``flow/scripts/eco.tcl`` in a clock pass
        (``ECO_PASS=clock``), a timing pass (``timing``) and a slew pass
        (``slew``), each on its own extraction of the stage before
-     - ``route.odb``, then ``eco_clock.odb``, then ``eco.odb``
+     - ``route.odb``, then ``eco_clock.odb``, then ``eco.odb``;
+       ``flow/LEVEL/eco_steps.tcl`` if present (and then ``cts_steps.tcl``)
      - ``eco_clock.odb``, ``eco.odb``, ``eco_slew.odb`` (levels in
        ``ECO_LEVELS``, both levels here); the slew pass also keeps
        ``eco_slew_roundN.odb`` of each of its rounds
@@ -154,9 +155,20 @@ run.
        for example to split the clock into branches or to hang hardened blocks on
        them. ``after_global_route`` runs in the global-route stage once the
        design is routed, for example to balance the branches again on the
-       global routes.
+       global routes. At the top it ends by copying the guides of the banks'
+       pin nets that enter a global-route cell split by a bank's edge into the
+       next cell outward (``widen_edge_guides``), since only a sliver of such
+       a cell lies outside the bank's obstruction.
+   * - ``eco_steps.tcl``
+     - Optional. ``eco_timing_steps`` runs at the start of the routed ECO's
+       timing pass, on the extracted wires, before any split or repair. At the
+       top it balances the columns again by the ends of their delay chains and
+       sizes the banks' pin buffers, then reads the extraction again with the
+       changed nets estimated. The file may source ``cts_steps.tcl`` for its
+       helpers; it is an input of the ECO's passes alone, so a change to it
+       reruns no stage before the ECO.
 
-The bank needs only the first three files. The top uses all five, because its
+The bank needs only the first three files. The top uses all six, because its
 registers are pulled into the strip under their banks and its clock is built as a
 trunk with one branch for each column.
 
@@ -389,6 +401,18 @@ Known limits
   column's delay line can detour around crowded M6 in the strip. The register
   groups inside a column are levelled only on placement estimates: levelled
   again on the global routes they spread further (*Run records*, tenth pass).
+  On the extracted wires the columns part again, by up to 40 ps at a column's
+  strip head, because the layer RC table times the delay lines' M6 wires in
+  the strip 2 to 6 ps a stage faster than the extraction reads them; the
+  ECO's timing pass therefore balances them once more (*Run records*, eleventh
+  pass). Its changes are timed on placement estimates of the changed nets, and
+  only the next pass reads them extracted.
+* The global router's cells do not line up with the banks' edges, and a bank's
+  edge pins lie in cells of which only 0.09 to 0.53 um is outside the bank.
+  The global-route stage widens those pins' guides into the next cell outward;
+  the detailed router still needed most of its iterations to clear the markers
+  at bank 5's east edge (0.108 um outside) in TR12 (*Run records*, eleventh
+  pass).
 * The routed ECO locks the placed cells while the legalizer places its new ones.
   Setup repair may size a locked cell up to a wider one, since
   ``-match_cell_footprint`` does not keep the width in this kit; a cell whose type

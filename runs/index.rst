@@ -1133,6 +1133,72 @@ at FF.
      - not read
      - not read
      - `Tenth pass: the column balance on the global routes and the ECO's new nets`_
+   * - TW1x
+     - arc_top
+     - probe: TR11x's failed route with the edge guides widened and the wires of 164 ring-pin nets destroyed, routed again in detail; 0 of the router's 8 last markers stand
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - PB5
+     - arc_top
+     - probe: the ECO's column balance on TE5x's clock-pass database (extracted, no repair); bank offsets within 7.1 ps at SS but bank 6 (17.5 ps)
+     - -39.7 (before repair, -71.2 before the balance)
+     - not read
+     - -22.8 (FF, before repair)
+     - not routed
+     - not read
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - TC12, TG20
+     - arc_top
+     - ``make top-route`` on ``e68d8d8``: the tree as TC11, the global route with the edge guides widened (5,709 guides added)
+     - -17.1 (global route)
+     - -58.7 (global route)
+     - -18.7 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - TR12
+     - arc_top
+     - ``make top-route`` on ``e68d8d8``: detailed route of TG20, no marker after 40 iterations, no round of rerouting; passed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - TE6x
+     - arc_top
+     - trial: the ECO's clock and timing passes on TR12; balance to -0.8 to 17.6 ps at SS, then stopped at the first split on EST-0104
+     - -69.8 (before repair)
+     - not read
+     - -55.7 (FF, before repair)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - E45, E46, E47
+     - arc_bank
+     - ``make bank-finish`` on ``68ed45a``: the ECO's three passes again; the finish's input hash unchanged, so F8 and S10 stand
+     - +41.3
+     - 0.0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - as F8
+     - as F8
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1181,3 +1247,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: ninth_pass.rst
 
 .. include:: tenth_pass.rst
+
+.. include:: eleventh_pass.rst

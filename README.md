@@ -64,13 +64,23 @@ reason from a report, a review or a failing test, and each one is recorded in
   The routed ECO had timed the nets that it makes on wire-load models, which took
   TE4x from -64.8 ps to -112.4 ps of setup; it now estimates them from their
   placement. The bank ran again through `make` on that flow (G28 to E44) and
-  its result came out unchanged, so F8 and S10 stand. No top has yet been
+  its result came out unchanged, so F8 and S10 stand.
+* In the eleventh pass (`runs/eleventh_pass.rst`) the global-route stage copies
+  the guides of the banks' pin nets out of the global-route cells that a bank's
+  edge splits, and the top's detailed route TR12 passed the route stage through
+  `make` with no marker and no round of rerouting: the first routed top on the
+  new RTL through `make` (TC12, TG20, TR12 on `e68d8d8`). A probe found that the
+  columns part on the extracted wires because the layer RC table times the
+  delay lines' M6 wires in the strip 2 to 6 ps a stage faster than the
+  extraction; the ECO's timing pass now balances the columns again on the
+  extracted wires (`flow/arc_top/eco_steps.tcl`). The bank's ECO ran again for
+  that change (E45 to E47) and came out unchanged. No top has yet been
   finished or signed off on the new RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -20.0 ps at global route with the columns balanced on the global routes (-51.5 ps before), -71.2 ps on the extracted wires of the failed route TR11x, open | run TF3, sign-off ST2; runs TM5, TC11, TG19, trials TG15x, TG17x, TR11x |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, trials TG15x, TE6x |
 | Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF), open | run F8, sign-off S10; sign-off ST2 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
@@ -80,9 +90,9 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows) | `make figures` on F8 |
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
-| Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG19, TG8 |
-| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR7 ended on 2 router markers that its written database does not hold; trial TR9x passed the route stage with no standing marker, and trial TR11x failed it with 3 at bank 5's ring output pins | sign-off S10, ST2; runs TR6, TR7, trials TR9x, TR11x |
-| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, on the global routes, 7,192 of 17,808 pairs at SS and FF over the limit (10,935 before the columns were balanced again), open | `make flat-timing` on F5 and TF3; run TG19 |
+| Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG20, TG8 |
+| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR12 through `make` ended with no marker (trial TR11x had failed with 3 at bank 5's ring output pins); not yet checked by sign-off | sign-off S10, ST2; run TR12, trial TR11x |
+| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, on the global routes, 5,115 of 17,808 pairs at SS and FF over the limit (10,012 before the columns were balanced again), open | `make flat-timing` on F5 and TF3; run TG20 |
 | Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S10, ST2 |
 | Port-register skew | at most 50 ps | bank passes; top 67.2 ps (superseded), open | sign-off S10, ST2 |
 | Insertion at the bank's port registers | reported at SS and FF | 321.0 to 365.1 ps at SS, 193.3 to 237.0 ps at FF | `make figures` on F8 |
@@ -98,11 +108,12 @@ reason from a report, a review or a failing test, and each one is recorded in
 
 The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
 `f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
-database on the flow of `2f222b2` (G28 to E44). The top's figures on the new RTL
-come from TM5, TC11 and TG19 through `make` on F8's views (flow of `2f222b2`) and
-from the trials TG15x, TG17x, TR9x, TR11x and TE4x of the ninth and tenth passes;
-none is a signed-off figure. The run records are in `runs/` (`runs/index.rst`,
-this pass in `runs/tenth_pass.rst`), the open items of sign-off in `signoff/pending`, and the
+database on the flow of `2f222b2` (G28 to E44) and on that of `68ed45a` (E45
+to E47). The top's figures on the new RTL come from TM5 (flow of `2f222b2`) and
+TC12, TG20 and TR12 (flow of `e68d8d8`) through `make` on F8's views, and from
+the trials TG15x and TR11x of the ninth and tenth passes; none is a signed-off
+figure. The run records are in `runs/` (`runs/index.rst`, this pass in
+`runs/eleventh_pass.rst`), the open items of sign-off in `signoff/pending`, and the
 figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
@@ -127,16 +138,17 @@ correlation is open with the flow's (below).
 Open, at the top (each in `signoff/pending`, with the figures of the superseded top
 of ST2): setup and hold, slew, port-register skew and clock slew, the boundary skew
 of DR-8, the routed ECO and the finish, and the scan flush. On the new RTL the tree
-from the floorplan and the global route without overflow have run through `make`
-(TC11, TG19), and the detailed route has passed the route stage by hand once
-(TR9x) and failed it once (TR11x). The clock gates now stand on their leaves, so
-their enables no longer bind. The global-route stage balances the columns on the
-global routes, which brought setup there from -51.5 ps to -20.0 ps, but the tree
-still leaves 7,192 boundary pair checks over 15 ps on the global routes, and on
-extracted wires the columns part again (-71.2 ps on TR11x). The next change is a
-balance on the extracted clock wires in the ECO's clock pass. The route stage
-cannot clear shorts at bank 5's ring output pins whose guides drop through a
-global-route column split by the bank's edge (TR11x). The routed ECO still adds
+from the floorplan, the global route without overflow and the detailed route with
+no marker have run through `make` (TC12, TG20, TR12): the global-route stage now
+copies the guides of the banks' pin nets out of the cells that a bank's edge
+splits, where TR11x had failed. The clock gates stand on their leaves, so their
+enables no longer bind. The global-route stage balances the columns on the global
+routes (-17.1 ps of setup there), but the tree still leaves 5,115 boundary pair
+checks over 15 ps on the global routes, and on TR12's extracted wires setup reads
+-69.8 ps at SS before the ECO (trial TE6x), with the columns parted again. The
+ECO's timing pass now balances the columns on the extracted wires; on TR12 it
+brought the banks' mean pair offsets at SS from -51.2 to 35.5 ps down to -0.8 to
+17.6 ps (TE6x, before its threshold of half a stage). The routed ECO still adds
 about 2,000 cells in the strip (447 slow nets split on TR11x, 451 on TR9x).
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
