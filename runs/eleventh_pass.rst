@@ -184,7 +184,7 @@ the extracted wires:
      - -0.5
 
 The same pin-buffer sizes leave the pairs 0.1 to 22.8 ps off at FF (bank 6 the
-worst). Column 0 gained one strip stage and column 1 two less one; banks 0, 3
+worst). Column 0 gained two strip stages and column 1 lost one and gained two; banks 0, 3
 and 5 gained a stage of their own. On the timer's figures, before any repair,
 setup at SS went from -71.2 ps to -39.7 ps, hold at SS from -55.5 ps to
 -3.8 ps and hold at FF from -57.1 ps to -22.8 ps. These rest on placement
@@ -275,6 +275,41 @@ to -50.7 ps against -39.7 ps with 0.6), and after the balance the step estimates
 every net, reads the pass's extraction again at every corner and estimates the
 changed clock nets over it (``6422dd7``). On PB5's database the slacks read the
 same before and after that, and a split by ``insert_buffer`` after it ran.
+
+The top's routed ECO through ``make`` (TE7, TE8, TE9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-finish`` on ``6422dd7``, eight threads, from TR12's route, once the
+bank's E47 had ended:
+
+* TE7 (clock pass), 142 s: setup +58.3 ps and hold -53.3 ps at TT before it, no
+  clock leaf split, no cell added.
+* TE8 (timing pass), 3,721 s. The balance ran as in PB5's second version: column
+  0 gained two strip stages and column 2 one, column 1 lost one and gained two,
+  banks 0, 3 and 5 a stage of their own, and the pin buffers came to pair offsets
+  of -5.0 to 7.1 ps at SS and 0.0 to 17.9 ps at FF (bank 6 the worst at FF).
+  The clk pair checks over 15 ps at SS and FF went from 9,904 to 3,775 on the
+  estimates of the changed nets. Then 442 slow nets were split; the setup repair
+  found 57 endpoints, worst -49.8 ps (column 0's ``insert_data`` registers), and
+  ended at +0.057 ps by its own figures; the hold repair found 892 endpoints,
+  worst -23.8 ps, and ended at +5.0 ps with 107 hold cells; 1,320 cells added in
+  all, 22 cells sized to another layout, 1,346 nets routed again. Its detailed
+  route ran through without a ``DRT-1231`` stop: 8,396 markers after the first
+  iteration, then 358, 164, 4 and 0.
+
+Probe PB6 read TE8's database on the slew pass's extraction of it (two threads):
+setup -57.3 ps at SS (TNS -2,154.3 ps), hold +16.2 ps at SS and -6.1 ps at FF, the same figures as
+the slew pass's own first line. The column means of the clk registers at SS now
+stand at 591.8, 600.6, 621.4 and 594.4 ps (spread of the means 29.6 ps, against
+75 ps on TR11x), and 4,035 clk pair checks at SS and FF are over 15 ps. Column
+2 came out later than its neighbours after the stage that the half-stage rule
+added there. The worst setup paths are no longer column paths: they run from the
+core reset register ``core_rst_n$_DFF_P_``, which stands under column 2's leaves
+(clock at 670.1 ps), through its reset buffers (``place16717`` to
+``place16721``, two of them with 124.5 ps and 75.2 ps edges and 133 to 136 ps of
+delay) to the clock-gate enables of column 0's and column 4's answer FIFO
+entries (clock at 512.1 ps): -57.3 ps with 158 ps of skew against it. The
+timing pass's repair had judged these nets on their placement estimates.
 
 The bank through ``make`` again (E45 to E47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1188,6 +1188,17 @@ at FF.
      - not read
      - not read
      - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - TE7, TE8
+     - arc_top
+     - ``make top-finish`` on ``6422dd7``: the ECO's clock pass (no cell) and timing pass with the column balance on the extracted wires; 1,320 cells added, routed with no marker; read on its extraction (probe PB6)
+     - -57.3 (extracted)
+     - -2,154.3 (extracted)
+     - -6.1 (FF, extracted)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
    * - E45, E46, E47
      - arc_bank
      - ``make bank-finish`` on ``68ed45a``: the ECO's three passes again; the finish's input hash unchanged, so F8 and S10 stand
