@@ -311,6 +311,14 @@ delay) to the clock-gate enables of column 0's and column 4's answer FIFO
 entries (clock at 512.1 ps): -57.3 ps with 158 ps of skew against it. The
 timing pass's repair had judged these nets on their placement estimates.
 
+TE9, the slew pass, reads each round on its own extraction and repairs setup
+and hold there too. Round 1 read 278 signal nets over 225 ps, setup -57.3 ps
+and hold -6.1 ps, and added 400 cells; round 2 read 191 nets over 225 ps, setup
+-37.9 ps and hold +2.8 ps, and added 191 cells, whose 205 nets were being
+routed again at this record (21:25). The pass stops after its third round; its
+result, the top's finish and ``make signoff-top`` were not reached in this pass's
+landing window, so no figure of the finished top is recorded here.
+
 The bank through ``make`` again (E45 to E47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

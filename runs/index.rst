@@ -1199,6 +1199,17 @@ at FF.
      - not read
      - not read
      - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - TE9
+     - arc_top
+     - ``make top-finish`` on ``6422dd7``: the ECO's slew pass; round 1 added 400 cells, round 2 (-37.9 ps, hold +2.8 ps on its extraction) 191; still routing at the record
+     - -37.9 (extracted, round 2)
+     - not read
+     - +2.8 (worst of SS and FF, extracted, round 2)
+     - 0
+     - not read
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
    * - E45, E46, E47
      - arc_bank
      - ``make bank-finish`` on ``68ed45a``: the ECO's three passes again; the finish's input hash unchanged, so F8 and S10 stand

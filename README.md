@@ -74,14 +74,21 @@ reason from a report, a review or a failing test, and each one is recorded in
   delay lines' M6 wires in the strip 2 to 6 ps a stage faster than the
   extraction; the ECO's timing pass now balances the columns again on the
   extracted wires (`flow/arc_top/eco_steps.tcl`). The bank's ECO ran again for
-  that change (E45 to E47) and came out unchanged. No top has yet been
-  finished or signed off on the new RTL.
+  that change (E45 to E47) and came out unchanged. The top's ECO then ran
+  through `make` (TE7, TE8 on `6422dd7`): the balance brought the spread of the
+  column means at SS from 75 ps (TR11x) to 29.6 ps, and after its repairs and
+  route (no marker) setup reads -57.3 ps at SS and hold -6.1 ps at FF on the
+  extracted wires. The worst paths now run from the core reset register under
+  column 2's leaves to the clock-gate enables of column 0's and column 4's
+  answer FIFOs, 158 ps earlier. The slew pass TE9 read -37.9 ps and hold
+  +2.8 ps at the start of its second round and was still routing when this
+  README was written. No top has yet been finished or signed off on the new RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF), open | run F8, sign-off S10; sign-off ST2 |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -37.9 ps after the slew pass's first round, open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, trials TG15x, TE6x |
+| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +16.2 ps (SS) and -6.1 ps (FF) after the ECO's timing pass, open | run F8, sign-off S10; sign-off ST2; run TE8 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
@@ -92,7 +99,7 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
 | Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG20, TG8 |
 | LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR12 through `make` ended with no marker (trial TR11x had failed with 3 at bank 5's ring output pins); not yet checked by sign-off | sign-off S10, ST2; run TR12, trial TR11x |
-| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree, on the global routes, 5,115 of 17,808 pairs at SS and FF over the limit (10,012 before the columns were balanced again), open | `make flat-timing` on F5 and TF3; run TG20 |
+| Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree 5,115 of 17,808 pair checks at SS and FF over the limit on the global routes, and 4,035 on the extracted wires after the ECO's column balance (9,904 before it), open | `make flat-timing` on F5 and TF3; runs TG20, TE8 |
 | Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S10, ST2 |
 | Port-register skew | at most 50 ps | bank passes; top 67.2 ps (superseded), open | sign-off S10, ST2 |
 | Insertion at the bank's port registers | reported at SS and FF | 321.0 to 365.1 ps at SS, 193.3 to 237.0 ps at FF | `make figures` on F8 |
@@ -110,7 +117,8 @@ The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
 `f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
 database on the flow of `2f222b2` (G28 to E44) and on that of `68ed45a` (E45
 to E47). The top's figures on the new RTL come from TM5 (flow of `2f222b2`) and
-TC12, TG20 and TR12 (flow of `e68d8d8`) through `make` on F8's views, and from
+TC12, TG20 and TR12 (flow of `e68d8d8`) and TE7 to TE9 (flow of `6422dd7`)
+through `make` on F8's views, and from
 the trials TG15x and TR11x of the ninth and tenth passes; none is a signed-off
 figure. The run records are in `runs/` (`runs/index.rst`, this pass in
 `runs/eleventh_pass.rst`), the open items of sign-off in `signoff/pending`, and the
@@ -127,9 +135,9 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `57c5d53`, 1,382 s in the steps side by side, with a top ECO
-trial running beside them; later commits change only the run records and the
-README).
+a clean clone at `e92da97`, 1,294 s in the steps side by side and 21 minutes 39 s
+in all, with the top's routed ECO running beside them; later commits change only
+the run records and the README).
 
 Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
 simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
@@ -146,10 +154,15 @@ enables no longer bind. The global-route stage balances the columns on the globa
 routes (-17.1 ps of setup there), but the tree still leaves 5,115 boundary pair
 checks over 15 ps on the global routes, and on TR12's extracted wires setup reads
 -69.8 ps at SS before the ECO (trial TE6x), with the columns parted again. The
-ECO's timing pass now balances the columns on the extracted wires; on TR12 it
-brought the banks' mean pair offsets at SS from -51.2 to 35.5 ps down to -0.8 to
-17.6 ps (TE6x, before its threshold of half a stage). The routed ECO still adds
-about 2,000 cells in the strip (447 slow nets split on TR11x, 451 on TR9x).
+ECO's timing pass now balances the columns on the extracted wires; through `make`
+(TE8) it brought the banks' mean pair offsets at SS from -51.2 to 35.5 ps down to
+-5.0 to 7.1 ps, and after its repairs setup reads -57.3 ps at SS and hold -6.1 ps
+at FF on the extracted wires, with 4,035 pair checks over 15 ps. The worst paths
+run from the core reset register, which stands under column 2's leaves, to the
+clock-gate enables of columns 0 and 4, 158 ps earlier: that register needs a
+place on the tree that suits its fanout, or its paths a proven exception. The
+routed ECO adds about 1,300 to 2,000 cells in the strip (442 slow nets split in
+TE8).
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
 layer. Three attempts are recorded: the kit's set-up values, a fit to the medians
