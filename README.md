@@ -207,6 +207,15 @@ Known weaknesses:
   stop costs a detailed route of about 40 minutes there.
 * The ECO's clock pass loads TT alone; its timing and slew passes judge setup at SS
   and hold at SS and FF.
+* The ECO's column balance times its changes on placement estimates of the
+  changed nets; only the next pass reads them extracted. In TE8 it left column
+  2's registers 21 to 30 ps later at SS than the other columns' means.
+* The top's global route TG20 repeated trial TG17x's figures to the 0.1 ps, not
+  those of TG19, which ran the same scripts but for the new guide step on the same
+  tree; why TG19 differed was not traced (`runs/eleventh_pass.rst`).
+* The detailed router cleared the markers at bank 5's east edge only in the last
+  of TR12's 40 iterations, with the widened guides; a later route may still end
+  on them.
 
 ## Tools
 
