@@ -309,7 +309,13 @@ core reset register ``core_rst_n$_DFF_P_``, which stands under column 2's leaves
 ``place16721``, two of them with 124.5 ps and 75.2 ps edges and 133 to 136 ps of
 delay) to the clock-gate enables of column 0's and column 4's answer FIFO
 entries (clock at 512.1 ps): -57.3 ps with 158 ps of skew against it. The
-timing pass's repair had judged these nets on their placement estimates.
+timing pass's repair had judged these nets on their placement estimates. The
+register (``core_rst_n <= stretch_done`` in the top's RTL, an SDFHx1) was placed
+at (400.1, 49.7) um in column 2's part of the strip, on a leaf of column 2's
+register strip, and its output reaches every column's answer-FIFO clock gates.
+Neither a place for it on an early leaf nor a copy per column has been tried;
+either is for the next pass, the copy only as an RTL change with this report as
+its reason.
 
 TE9, the slew pass, reads each round on its own extraction and repairs setup
 and hold there too. Round 1 read 278 signal nets over 225 ps, setup -57.3 ps
