@@ -320,10 +320,15 @@ its reason.
 TE9, the slew pass, reads each round on its own extraction and repairs setup
 and hold there too. Round 1 read 278 signal nets over 225 ps, setup -57.3 ps
 and hold -6.1 ps, and added 400 cells; round 2 read 191 nets over 225 ps, setup
--37.9 ps and hold +2.8 ps, and added 191 cells, whose 205 nets were being
-routed again at this record (21:25). The pass stops after its third round; its
-result, the top's finish and ``make signoff-top`` were not reached in this pass's
-landing window, so no figure of the finished top is recorded here.
+-37.9 ps and hold +2.8 ps, and added 191 cells; round 3 read 158 nets over
+225 ps, setup -31.7 ps and hold +2.9 ps, and added 158 cells. The pass stops
+after its third round and reads the result once more: 163 signal nets still over
+225 ps, setup -12.0 ps and hold +20.7 ps at SS, hold +2.9 ps at FF, 749 cells
+added in all, 8,883 s. So on the top's last extraction before its finish only
+setup (-12.0 ps) and the slow nets (163 over the ECO's 225 ps, against
+sign-off's 250 ps) stand open of these figures. The top's finish started at
+22:19 and ``make signoff-top`` was not reached in this pass, so no figure of the
+finished top is recorded here.
 
 The bank through ``make`` again (E45 to E47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

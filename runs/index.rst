@@ -1201,10 +1201,10 @@ at FF.
      - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
    * - TE9
      - arc_top
-     - ``make top-finish`` on ``6422dd7``: the ECO's slew pass; round 1 added 400 cells, round 2 (-37.9 ps, hold +2.8 ps on its extraction) 191; still routing at the record
-     - -37.9 (extracted, round 2)
+     - ``make top-finish`` on ``6422dd7``: the ECO's slew pass, three rounds, 749 cells; 163 signal nets still over 225 ps on its last extraction
+     - -12.0 (extracted)
      - not read
-     - +2.8 (worst of SS and FF, extracted, round 2)
+     - +2.9 (FF, extracted)
      - 0
      - not read
      - not read

@@ -80,15 +80,15 @@ reason from a report, a review or a failing test, and each one is recorded in
   route (no marker) setup reads -57.3 ps at SS and hold -6.1 ps at FF on the
   extracted wires. The worst paths now run from the core reset register under
   column 2's leaves to the clock-gate enables of column 0's and column 4's
-  answer FIFOs, 158 ps earlier. The slew pass TE9 read -37.9 ps and hold
-  +2.8 ps at the start of its second round and was still routing when this
-  README was written. No top has yet been finished or signed off on the new RTL.
+  answer FIFOs, 158 ps earlier. The slew pass TE9 then took setup to -12.0 ps
+  at SS and hold to +2.9 ps at FF on its last extraction, with 163 signal nets
+  still over 225 ps. No top has yet been finished or signed off on the new RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -37.9 ps after the slew pass's first round, open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +16.2 ps (SS) and -6.1 ps (FF) after the ECO's timing pass, open | run F8, sign-off S10; sign-off ST2; run TE8 |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass, open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, trials TG15x, TE6x |
+| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) after the ECO's slew pass, not yet signed off | run F8, sign-off S10; sign-off ST2; run TE9 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
@@ -157,7 +157,8 @@ checks over 15 ps on the global routes, and on TR12's extracted wires setup read
 ECO's timing pass now balances the columns on the extracted wires; through `make`
 (TE8) it brought the banks' mean pair offsets at SS from -51.2 to 35.5 ps down to
 -5.0 to 7.1 ps, and after its repairs setup reads -57.3 ps at SS and hold -6.1 ps
-at FF on the extracted wires, with 4,035 pair checks over 15 ps. The worst paths
+at FF on the extracted wires, with 4,035 pair checks over 15 ps; its slew pass
+(TE9) then brought setup to -12.0 ps and hold at FF to +2.9 ps. The worst paths
 run from the core reset register, which stands under column 2's leaves, to the
 clock-gate enables of columns 0 and 4, 158 ps earlier: that register needs a
 place on the tree that suits its fanout, or its paths a proven exception. The
