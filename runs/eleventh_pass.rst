@@ -326,9 +326,12 @@ after its third round and reads the result once more: 163 signal nets still over
 225 ps, setup -12.0 ps and hold +20.7 ps at SS, hold +2.9 ps at FF, 749 cells
 added in all, 8,883 s. So on the top's last extraction before its finish only
 setup (-12.0 ps) and the slow nets (163 over the ECO's 225 ps, against
-sign-off's 250 ps) stand open of these figures. The top's finish started at
-22:19 and ``make signoff-top`` was not reached in this pass, so no figure of the
-finished top is recorded here.
+sign-off's 250 ps) stand open of these figures. The top's finish TF4 then ran
+from TE9's database, 334 s, and its final timing on its own extraction read
+setup -12.0 ps at SS (TNS -88.9 ps), hold +20.7 ps at SS, and setup +151.6 ps
+and hold +2.9 ps at FF. This is the first finished top on the new RTL.
+``make signoff-top`` was started on it after this pass had landed, so its
+verdict is not recorded here; the top stays unsigned.
 
 The bank through ``make`` again (E45 to E47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

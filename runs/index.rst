@@ -1210,6 +1210,17 @@ at FF.
      - not read
      - not read
      - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - TF4
+     - arc_top
+     - ``make top-finish`` on ``6422dd7``: the finish from TE9's database; the first finished top on the new RTL; not signed off
+     - -12.0
+     - -88.9
+     - +2.9 (FF)
+     - 0
+     - not read
+     - not read
+     - not read
+     - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
    * - E45, E46, E47
      - arc_bank
      - ``make bank-finish`` on ``68ed45a``: the ECO's three passes again; the finish's input hash unchanged, so F8 and S10 stand

@@ -9,8 +9,9 @@ merges their answers. Each bank holds four 256x64 result memories, four 256x34 t
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
 for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank is signed off
-(SIGNOFF PASS, sign-off S10 on run F8). The top is not: it has not yet been
-finished on its new merge (see below), so the design as a whole is not signed off.
+(SIGNOFF PASS, sign-off S10 on run F8). The top is not: it has been finished on
+its new merge (run TF4, setup -12.0 ps at SS) but not signed off (see below), so
+the design as a whole is not signed off.
 
 <img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F8">
 
@@ -82,13 +83,15 @@ reason from a report, a review or a failing test, and each one is recorded in
   column 2's leaves to the clock-gate enables of column 0's and column 4's
   answer FIFOs, 158 ps earlier. The slew pass TE9 then took setup to -12.0 ps
   at SS and hold to +2.9 ps at FF on its last extraction, with 163 signal nets
-  still over 225 ps. No top has yet been finished or signed off on the new RTL.
+  still over 225 ps, and the finish TF4 read the same setup and hold on its
+  own extraction: the first finished top on the new RTL. It is not signed off:
+  its sign-off run had not been read when this README was written.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass, open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) after the ECO's slew pass, not yet signed off | run F8, sign-off S10; sign-off ST2; run TE9 |
+| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
+| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, not yet signed off | run F8, sign-off S10; sign-off ST2; runs TE9, TF4 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
@@ -117,7 +120,7 @@ The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
 `f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
 database on the flow of `2f222b2` (G28 to E44) and on that of `68ed45a` (E45
 to E47). The top's figures on the new RTL come from TM5 (flow of `2f222b2`) and
-TC12, TG20 and TR12 (flow of `e68d8d8`) and TE7 to TE9 (flow of `6422dd7`)
+TC12, TG20 and TR12 (flow of `e68d8d8`) and TE7 to TF4 (flow of `6422dd7`)
 through `make` on F8's views, and from
 the trials TG15x and TR11x of the ninth and tenth passes; none is a signed-off
 figure. The run records are in `runs/` (`runs/index.rst`, this pass in
