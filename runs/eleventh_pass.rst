@@ -330,8 +330,9 @@ sign-off's 250 ps) stand open of these figures. The top's finish TF4 then ran
 from TE9's database, 334 s, and its final timing on its own extraction read
 setup -12.0 ps at SS (TNS -88.9 ps), hold +20.7 ps at SS, and setup +151.6 ps
 and hold +2.9 ps at FF. This is the first finished top on the new RTL.
-``make signoff-top`` was started on it after this pass had landed, so its
-verdict is not recorded here; the top stays unsigned.
+``make signoff-top`` ran on it after this pass had first landed: sign-off ST3
+ended SIGNOFF FAIL, with setup, slew and the clock trunk's width and spacing
+markers failing (*Sign-off runs*, ST3).
 
 The bank through ``make`` again (E45 to E47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

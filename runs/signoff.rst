@@ -352,3 +352,31 @@ um2 of cells on an 18,317 um2 die. The mutant check names two survivors, 90 and
 96, which the bench does not kill; they pass the check's limit and stand among the
 known weaknesses with their written argument (*Simulations*). DRC ran on 42 of
 the die's 210 windows, as every bank run did. S10 is the bank's first SIGNOFF PASS.
+
+ST3, top, run TF4
+~~~~~~~~~~~~~~~~~
+
+ST3 ran ``make signoff-top`` on the top of run TF4 (the eleventh pass: RTL of
+``f351207``, flow of ``6422dd7``, the first top finished on the two-stage merge)
+with the bank's S10 beside it and ST2's pending rows still in place, twelve jobs,
+after the pass had landed. It took about 80 minutes and ended::
+
+    SIGNOFF FAIL arc_top (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its misses::
+
+    fail setup/func/SS: -0.011952 ns (at least 0), core_rst_n$_DFF_P_/QN to g_column[0].u_column.u_answer_fifo.g_entry[7].u_gate.u_cell/ENA; 19 of 29083 endpoints miss, by 0.09012 ns in all
+    fail slew/func/SS: 129 pins over; worst slew_split_21925702/A 0.7057 ns (at most 0.25), slew_split_41525898/A 0.6977 ns (at most 0.25)
+    fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt: clkbuf_clk_trunk_23_net and net19829 at 395.154 34.232 um, clkbuf_clk_trunk_23_net and net19829 at 395.283 34.512 um
+    fail rule/M6.W.3: 14 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (283.34, 35.73) in arc_top, (283.25, 35.73) in arc_top, (283.31, 30.86) in arc_top and 11 more; stock blocks have none
+    fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (395.22, 34.54) in arc_top, (395.22, 34.16) in arc_top; stock blocks have none
+
+Hold, the scan output budget, the clock figures, LVS and the routing shorts
+passed, so their ST2 rows failed as rows with nothing under them (``remove the
+row``); they were taken out of ``signoff/pending``, and the setup and slew rows
+were brought to ST3's figures and causes. The width markers lie on the clock
+trunk's wires: its non-default rule doubles the width on M6 and M7
+(``before_tree`` in ``flow/arc_top/cts_steps.tcl``), and the kit forbids an even
+multiple of the minimum width there. The rule needs an odd multiple; it was not
+changed in this pass. The M6 spacing pair is the same trunk net against a signal
+wire. The figures of ST3 are the top's rows of ``runs/signoff.csv``.

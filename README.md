@@ -10,8 +10,8 @@ memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
 for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank is signed off
 (SIGNOFF PASS, sign-off S10 on run F8). The top is not: it has been finished on
-its new merge (run TF4, setup -12.0 ps at SS) but not signed off (see below), so
-the design as a whole is not signed off.
+its new merge (run TF4, setup -12.0 ps at SS), and its sign-off ST3 ended FAIL
+(see below), so the design as a whole is not signed off.
 
 <img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F8">
 
@@ -84,8 +84,11 @@ reason from a report, a review or a failing test, and each one is recorded in
   answer FIFOs, 158 ps earlier. The slew pass TE9 then took setup to -12.0 ps
   at SS and hold to +2.9 ps at FF on its last extraction, with 163 signal nets
   still over 225 ps, and the finish TF4 read the same setup and hold on its
-  own extraction: the first finished top on the new RTL. It is not signed off:
-  its sign-off run had not been read when this README was written.
+  own extraction: the first finished top on the new RTL. Its sign-off ST3 ended
+  SIGNOFF FAIL: setup -12.0 ps on 19 endpoints, 129 pins over the slew limit,
+  and 18 routing and DRC markers on the clock trunk, whose rule doubles the
+  width on M6 and M7 where the kit forbids even multiples; hold, LVS, the clock
+  figures and the scan output budget passed (`runs/signoff.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -114,7 +117,7 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Margin check | no late surprise after extraction | bank passes (no endpoint fails at F8); top fails on the superseded top (51 of 901), open | `make figures` on F8, TF3 |
 | Scan shift flush | every bit through every chain of the final netlists | bank passes on F8 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
 | Reset | no control output or valid bit unknown after reset | bank passes; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S10); top FAIL (ST2, superseded), open | `runs/signoff.rst` |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S10); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
 
 The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
 `f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
