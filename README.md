@@ -94,7 +94,7 @@ reason from a report, a review or a failing test, and each one is recorded in
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
 | Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, not yet signed off | run F8, sign-off S10; sign-off ST2; runs TE9, TF4 |
+| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | run F8, sign-off S10; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
@@ -104,13 +104,13 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
 | Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG20, TG8 |
-| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR12 through `make` ended with no marker (trial TR11x had failed with 3 at bank 5's ring output pins); not yet checked by sign-off | sign-off S10, ST2; run TR12, trial TR11x |
+| LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR12 ended with no router marker, and ST3 on TF4 found no short or open but 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires, open | sign-off S10, ST2, ST3; run TR12 |
 | Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree 5,115 of 17,808 pair checks at SS and FF over the limit on the global routes, and 4,035 on the extracted wires after the ECO's column balance (9,904 before it), open | `make flat-timing` on F5 and TF3; runs TG20, TE8 |
-| Clock slew at registers | at most 60 ps at TT | bank passes; top 337.3 ps on 89 pins (superseded), open | sign-off S10, ST2 |
-| Port-register skew | at most 50 ps | bank passes; top 67.2 ps (superseded), open | sign-off S10, ST2 |
+| Clock slew at registers | at most 60 ps at TT | bank passes; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S10, ST3, ST2 |
+| Port-register skew | at most 50 ps | bank passes; top passes on TF4 (67.2 ps on the superseded top) | sign-off S10, ST3, ST2 |
 | Insertion at the bank's port registers | reported at SS and FF | 321.0 to 365.1 ps at SS, 193.3 to 237.0 ps at FF | `make figures` on F8 |
-| Slew, signal pins | at most 250 ps | bank passes; top 2,294 pins (superseded), open | sign-off S10, ST2 |
-| Static IR drop | 1.0% bank, 1.5% top | bank passes; top 1.18% with the bump plan on the superseded top, open | sign-off S10, ST2 |
+| Slew, signal pins | at most 250 ps | bank passes; top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S10, ST3, ST2 |
+| Static IR drop | 1.0% bank, 1.5% top | bank passes; top passes on TF4 | sign-off S10, ST3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
 | RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F8: medians -5.1% (M6) to +2.2%, 95th percentiles 31.5% to 57.8%, open | `make figures` on F8 |
@@ -149,9 +149,11 @@ Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
 simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
 correlation is open with the flow's (below).
 
-Open, at the top (each in `signoff/pending`, with the figures of the superseded top
-of ST2): setup and hold, slew, port-register skew and clock slew, the boundary skew
-of DR-8, the routed ECO and the finish, and the scan flush. On the new RTL the tree
+Open, at the top: setup and slew (in `signoff/pending` with ST3's figures), the
+clock trunk's width and spacing markers (ST3 fails on them; the trunk's rule must
+use an odd multiple of the minimum width on M6 and M7), the boundary skew of DR-8,
+and the scan flush, reset simulation and flat timing on the finished top TF4,
+which have not run. On the new RTL the tree
 from the floorplan, the global route without overflow and the detailed route with
 no marker have run through `make` (TC12, TG20, TR12): the global-route stage now
 copies the guides of the banks' pin nets out of the cells that a bank's edge
