@@ -29,7 +29,13 @@ set level(min_clock_layer) M6
 # banks of a column apart once routed.
 set level(clock_wire_layers) {M6 M7}
 
-# Rule of the clock trunk's wires, double width and spacing on M6 and M7
+# Registers hung on their column's clock-gate strip, with the gates, instead of
+# on a leaf (flow/arc_top/cts_steps.tcl, hang_early_registers): the core reset
+# register, whose output reaches the enables of every column's clock gates
+set level(early_registers) [dict create clk [list {core_rst_n$_DFF_P_}]]
+
+# Rule of the clock trunk's wires, three times the minimum width and spacing
+# on M6 and M7 (flow/arc_top/cts_steps.tcl, before_tree)
 set level(clock_trunk_rule) clock_trunk
 
 # Route globally to M8 with no capacity on it

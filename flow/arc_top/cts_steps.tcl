@@ -370,7 +370,7 @@ proc build_trunk {clock} {
         }
     }
 
-    # Give the trunk wires double width and spacing
+    # Give the trunk wires the trunk rule's width and spacing
     set rule [$block findNonDefaultRule $::level(clock_trunk_rule)]
     foreach trunk_net $trunk_nets {
         $trunk_net setNonDefaultRule $rule
@@ -428,12 +428,18 @@ proc before_tree {} {
     take_bank_pins_off $banks
     # Give every layer its own spacing, since a layer that the rule leaves out
     # gets none, and the global router then counted 200 tracks on one trunk
-    # wire at a column point (run TG9). Width and spacing are doubled only on M6
-    # and M7, which carry the trunk: M4 and M5 hold only its vias down to the
+    # wire at a column point (run TG9). Width and spacing are widened only on
+    # M6 and M7, which carry the trunk: M4 and M5 hold only its vias down to the
     # buffers, and at double width there the via landings on M5 broke its
     # rectangles-only rule 111 times, which the detailed router had not removed
-    # after 23 iterations (trial route TR4x).
-    create_ndr -name $level(clock_trunk_rule) -width {M1:M9 *1 M6:M7 *2} -spacing {M1:M9 *1 M6:M7 *2}
+    # after 23 iterations (trial route TR4x). The width is three times the
+    # minimum: the kit forbids an even multiple of the minimum width on M6 and
+    # M7 (M6.W.3, M7.W.3), on which sign-off ST3 failed the doubled trunk 16
+    # times. A wire wider than the minimum needs 72 nm of spacing on both
+    # layers (the technology LEF's spacing table), more than double the minimum
+    # spacing, and two M6 spacing markers stood on the doubled trunk in ST3; at
+    # three times the minimum, the rule's spacing of 96 nm covers the table.
+    create_ndr -name $level(clock_trunk_rule) -width {M1:M9 *1 M6:M7 *3} -spacing {M1:M9 *1 M6:M7 *3}
     foreach clock $tree_clocks {
         clone_spread_gates $clock
         set sinks [net_loads [[$block findBTerm $clock] getNet]]
@@ -618,9 +624,17 @@ proc register_groups {clock} {
     if {![dict exists $latencies $clock]} {
         fail "no register on $clock"
     }
+    set early {}
+    if {[info exists ::level(early_registers)] && [dict exists $::level(early_registers) $clock]} {
+        set early [dict get $::level(early_registers) $clock]
+    }
     set groups [dict create]
     dict for {pin corners} [dict get $latencies $clock] {
         set iterm [sta::sta_to_db_pin $pin]
+        # A register hung on a gate strip (hang_early_registers) is in no group
+        if {[[$iterm getInst] getName] in $early} {
+            continue
+        }
         set net [$iterm getNet]
         set root {}
         set group {}
@@ -1156,6 +1170,68 @@ proc report_columns {path banks insertion {parasitics -placement}} {
 # Hang the banks and balance each column against them
 # Clock arrivals are read as the port budgets read them, through the helper
 # that the constraints source.
+# Hang the registers that a level lists in level(early_registers) on their
+# column's clock-gate strip net, ahead of the leaves
+# The core reset register drives the enables of every column's clock gates,
+# which are clocked a gate and a leaf ahead of the registers. Hung on a leaf of
+# column 2's register strip, it launched 158 ps after the gates of columns 0
+# and 4 captured, and setup missed by 57.3 ps on the extracted wires of TE8 and
+# by 12.0 ps in sign-off ST3. On the gate strip it launches with the gates.
+# Its paths into the registers of its own column then have that much less hold
+# margin, which the stage's hold repair sees.
+proc hang_early_registers {clock} {
+    global level
+    if {![info exists level(early_registers)] || ![dict exists $level(early_registers) $clock]} {
+        return
+    }
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    foreach name [dict get $level(early_registers) $clock] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "no early register $name"
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "early register $name has no clock pin on a net"
+        }
+        set column [nearest_column [lindex [instance_centre $inst] 0]]
+        set net [buffer_net clkbuf_${clock}_strip$column]
+        if {$net eq {}} {
+            fail "no clock-gate strip buffer clkbuf_${clock}_strip$column for $name"
+        }
+        set pin [sta::find_pin $name/CLK]
+        if {$pin eq "NULL" || $pin eq {}} {
+            fail "no timing pin $name/CLK"
+        }
+        set before [pin_arrival $pin $clock]
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set after [pin_arrival $pin $clock]
+        set gates {}
+        foreach gate [$block getInsts] {
+            if {[string match ICG* [[$gate getMaster] getName]]
+                && [nearest_column [lindex [instance_centre $gate] 0]] == $column} {
+                set gate_pin [sta::find_pin [$gate getName]/CLK]
+                if {$gate_pin eq "NULL" || $gate_pin eq {}} {
+                    fail "no timing pin [$gate getName]/CLK"
+                }
+                set arrival [::clock_arrival::at_vertex [lindex [$gate_pin vertices] 0] rise 1]
+                if {[dict exists $arrival $clock SS]} {
+                    lappend gates [expr {[dict get $arrival $clock SS] * 1e12}]
+                }
+            }
+        }
+        if {[llength $gates] == 0} {
+            fail "no clock gate in column $column to compare $name with"
+        }
+        puts [format "flow: %s register %s hung on %s in column %d: %.1f ps at SS and %.1f ps at FF, from %.1f and %.1f on its leaf; the column's %d gates at %.1f ps at SS" \
+            $clock $name [$net getName] $column [dict get $after SS] [dict get $after FF] \
+            [dict get $before SS] [dict get $before FF] [llength $gates] [mean $gates]]
+    }
+}
+
 proc after_tree {} {
     global tree_clocks layout
     if {[info commands ::clock_arrival::latencies] eq {}} {
@@ -1171,6 +1247,7 @@ proc after_tree {} {
         puts "flow: [llength $pairs] $clock pairs of bank pins and facing top registers"
         level_groups $clock [register_shifts $clock $pairs $insertion]
         balance_columns $clock $banks $chains $pairs $insertion
+        hang_early_registers $clock
     }
     report_columns $::build_dir/reports/cts_columns.rpt $banks $insertion
     protect_clock_buffers

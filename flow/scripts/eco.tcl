@@ -137,6 +137,67 @@ proc pin_slew {pin} {
     return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
 }
 
+# One line on a slow net, for the record: its worst pin edge, its driver, the
+# box of its pins, its routed length and the macros and banks under that box
+# The ECO's own split buffers were the slowest pins of the top's sign-off ST3
+# (705.7 ps at SS), and the ECO's log did not say where their nets ran.
+proc describe_slow_net {net} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set worst 0.0
+    set driver "port"
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne {}} {
+            set worst [expr {max($worst, [pin_slew $pin])}]
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [format "%s (%s) at (%.1f, %.1f)" [[$iterm getInst] getName] \
+                [[[$iterm getInst] getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            lappend xs $x
+            lappend ys $y
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [$pin_box xMin]
+        lappend ys [$pin_box yMin]
+    }
+    set length 0.0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set length [expr {[$wire getLength] / $dbu}]
+    }
+    set box {}
+    set blocks {}
+    if {[llength $xs] > 0} {
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        set box [format "(%.1f, %.1f) to (%.1f, %.1f)" [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set b [$inst getBBox]
+            if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0} {
+                lappend blocks [$inst getName]
+            }
+        }
+    }
+    puts [format "flow: slow net %s: worst edge %.1f ps, driver %s, %d cell loads, pins in %s, %.1f um routed, blocks under the pins' box: %s" \
+        [$net getName] $worst $driver $loads $box $length [expr {[llength $blocks] ? [join $blocks] : "none"}]]
+}
+
 # The global router's layer adjustments of the route stage
 # They hold the same values as set_layer_adjustments in the route stage's script
 # (flow/scripts/route.tcl), which must change with them. The ECO's incremental
@@ -391,6 +452,32 @@ proc steer_new_cells {new_cells limit radius} {
         $moved [llength $new_cells] [expr {100 * $limit}] $farthest $unmoved $radius]
 }
 
+# Say how far the placement took each new cell from where the ECO put it: the
+# count over 10 um, and each one over 20 um
+# A buffer aimed at a place over a hardened block, where no row lies, is moved
+# to the nearest row and may no longer split its wire.
+proc report_new_cell_moves {aimed} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set far 0
+    set farthest 0.0
+    dict for {name location} $aimed {
+        lassign $location x0 y0
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 10.0} {
+            incr far
+        }
+        if {$distance > 20.0} {
+            puts [format "flow: new cell %s placed %.1f um from (%.1f, %.1f), at (%.1f, %.1f)" $name $distance \
+                [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+    }
+    puts [format "flow: %d of %d new cells placed over 10 um from where the ECO put them, the farthest %.1f um" \
+        $far [dict size $aimed] $farthest]
+}
+
 # Place the new cells, free the locked ones, and route the changed nets in
 # detail; reports and a failed database take the name given
 proc place_and_route_new {old_cells report_stage} {
@@ -438,11 +525,16 @@ proc place_and_route_new {old_cells report_stage} {
         puts "flow: no new cell, so nothing is rerouted"
         return
     }
+    set aimed [dict create]
     if {[llength $new_cells] > 0} {
+        foreach name $new_cells {
+            dict set aimed $name [[$block findInst $name] getLocation]
+        }
         steer_new_cells $new_cells 0.70 15
         set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
     }
     detailed_placement
+    report_new_cell_moves $aimed
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -575,6 +667,9 @@ if {$eco_pass eq "slew"} {
         }
         if {$round > 3} {
             puts "flow: after three rounds [llength $slow_nets] signal nets stay over 225 ps, setup $setup ps, hold $hold ps; sign-off judges them"
+            foreach net $slow_nets {
+                describe_slow_net $net
+            }
             break
         }
         set before [llength [$block getInsts]]
@@ -583,6 +678,7 @@ if {$eco_pass eq "slew"} {
         global_route -start_incremental
         set index 0
         foreach net $slow_nets {
+            describe_slow_net $net
             incr index [mend_slow_net $net r${round}_$index]
         }
         if {$setup < 0} {
@@ -716,6 +812,7 @@ if {$eco_pass eq "timing"} {
     set slow_nets [slow_signal_nets 225]
     set split_index 0
     foreach net $slow_nets {
+        describe_slow_net $net
         set driver_x {}
         set load_pins {}
         set xs {}
