@@ -138,7 +138,8 @@ proc pin_slew {pin} {
 }
 
 # One line on a slow net, for the record: its worst pin edge, its driver, the
-# box of its pins, its routed length and the macros and banks under that box
+# box of its pins and its half-perimeter, and the macros and banks under that
+# box (odb's wire length is not readable from Tcl: getLength gives a pointer)
 # The ECO's own split buffers were the slowest pins of the top's sign-off ST3
 # (705.7 ps at SS), and the ECO's log did not say where their nets ran.
 proc describe_slow_net {net} {
@@ -172,10 +173,6 @@ proc describe_slow_net {net} {
         lappend ys [$pin_box yMin]
     }
     set length 0.0
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set length [expr {[$wire getLength] / $dbu}]
-    }
     set box {}
     set blocks {}
     if {[llength $xs] > 0} {
@@ -184,6 +181,7 @@ proc describe_slow_net {net} {
         set y0 [tcl::mathfunc::min {*}$ys]
         set y1 [tcl::mathfunc::max {*}$ys]
         set box [format "(%.1f, %.1f) to (%.1f, %.1f)" [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+        set length [expr {($x1 - $x0 + $y1 - $y0) / $dbu}]
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isBlock]} {
                 continue
@@ -194,7 +192,7 @@ proc describe_slow_net {net} {
             }
         }
     }
-    puts [format "flow: slow net %s: worst edge %.1f ps, driver %s, %d cell loads, pins in %s, %.1f um routed, blocks under the pins' box: %s" \
+    puts [format "flow: slow net %s: worst edge %.1f ps, driver %s, %d cell loads, pins in %s, %.1f um of half-perimeter, blocks under the pins' box: %s" \
         [$net getName] $worst $driver $loads $box $length [expr {[llength $blocks] ? [join $blocks] : "none"}]]
 }
 
