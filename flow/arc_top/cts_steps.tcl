@@ -1170,22 +1170,51 @@ proc report_columns {path banks insertion {parasitics -placement}} {
 # Hang the banks and balance each column against them
 # Clock arrivals are read as the port budgets read them, through the helper
 # that the constraints source.
-# Hang the registers that a level lists in level(early_registers) on their
-# column's clock-gate strip net, ahead of the leaves
+# Hang the registers that a level lists in level(early_registers) on the tree
+# of their column's clock gates, at the net whose clock arrives closest to,
+# and not after, the earliest column's clock gates
 # The core reset register drives the enables of every column's clock gates,
 # which are clocked a gate and a leaf ahead of the registers. Hung on a leaf of
 # column 2's register strip, it launched 158 ps after the gates of columns 0
 # and 4 captured, and setup missed by 57.3 ps on the extracted wires of TE8 and
-# by 12.0 ps in sign-off ST3. On the gate strip it launches with the gates.
-# Its paths into the registers of its own column then have that much less hold
-# margin, which the stage's hold repair sees.
+# by 12.0 ps in sign-off ST3. Hung on the gate strip net itself it launched
+# 117 ps before its own column's gates (trial TC13x), which would take that
+# much more hold margin from its paths into its column's registers than the
+# gates need. Among the nets of the gate tree that arrive within
+# early_register_window ps before the target, the one whose driver is nearest
+# the register is taken; with none in that window, the latest before it.
+set early_register_window 30.0
 proc hang_early_registers {clock} {
-    global level
+    global level early_register_window
     if {![info exists level(early_registers)] || ![dict exists $level(early_registers) $clock]} {
         return
     }
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
+
+    # Mean arrival of each column's clock gates at SS, and the earliest column's
+    set gate_means [dict create]
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        set gate_pin [sta::find_pin [$gate getName]/CLK]
+        if {$gate_pin eq "NULL" || $gate_pin eq {}} {
+            fail "no timing pin [$gate getName]/CLK"
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [$gate_pin vertices] 0] rise 1]
+        if {[dict exists $arrival $clock SS]} {
+            dict lappend gate_means [nearest_column [lindex [instance_centre $gate] 0]] [expr {[dict get $arrival $clock SS] * 1e12}]
+        }
+    }
+    if {[dict size $gate_means] == 0} {
+        fail "no $clock clock gate to time the early registers against"
+    }
+    set gate_means [dict map {column values} $gate_means {mean $values}]
+    set target [tcl::mathfunc::min {*}[dict values $gate_means]]
+
     foreach name [dict get $level(early_registers) $clock] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
@@ -1195,9 +1224,10 @@ proc hang_early_registers {clock} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             fail "early register $name has no clock pin on a net"
         }
-        set column [nearest_column [lindex [instance_centre $inst] 0]]
-        set net [buffer_net clkbuf_${clock}_strip$column]
-        if {$net eq {}} {
+        lassign [instance_centre $inst] reg_x reg_y
+        set column [nearest_column $reg_x]
+        set strip_net [buffer_net clkbuf_${clock}_strip$column]
+        if {$strip_net eq {}} {
             fail "no clock-gate strip buffer clkbuf_${clock}_strip$column for $name"
         }
         set pin [sta::find_pin $name/CLK]
@@ -1205,30 +1235,66 @@ proc hang_early_registers {clock} {
             fail "no timing pin $name/CLK"
         }
         set before [pin_arrival $pin $clock]
-        $iterm disconnect
-        $iterm connect $net
-        estimate_parasitics -placement
-        set after [pin_arrival $pin $clock]
-        set gates {}
-        foreach gate [$block getInsts] {
-            if {[string match ICG* [[$gate getMaster] getName]]
-                && [nearest_column [lindex [instance_centre $gate] 0]] == $column} {
-                set gate_pin [sta::find_pin [$gate getName]/CLK]
-                if {$gate_pin eq "NULL" || $gate_pin eq {}} {
-                    fail "no timing pin [$gate getName]/CLK"
+
+        # Every net of the gate tree below the strip buffer, with the arrival at
+        # its driver's output and the driver's place
+        set candidates {}
+        set pending [list $strip_net]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set driver [[$net getFirstOutput] getInst]
+            set output [sta::find_pin [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]
+            if {$output eq "NULL" || $output eq {}} {
+                fail "no timing pin at the driver of [$net getName]"
+            }
+            lassign [instance_centre $driver] x y
+            lappend candidates [list $net [dict get [pin_arrival $output $clock] SS] \
+                [expr {abs($x - $reg_x) + abs($y - $reg_y)}]]
+            foreach load [net_loads $net] {
+                set load_inst [$load getInst]
+                # Only the tree's buffers lead further down
+                if {![string match BUF* [[$load_inst getMaster] getName]]} {
+                    continue
                 }
-                set arrival [::clock_arrival::at_vertex [lindex [$gate_pin vertices] 0] rise 1]
-                if {[dict exists $arrival $clock SS]} {
-                    lappend gates [expr {[dict get $arrival $clock SS] * 1e12}]
+                set output_iterm [$load_inst getFirstOutput]
+                if {$output_iterm ne "NULL" && [$output_iterm getNet] ne "NULL"} {
+                    lappend pending [$output_iterm getNet]
                 }
             }
         }
-        if {[llength $gates] == 0} {
-            fail "no clock gate in column $column to compare $name with"
+        set window {}
+        set latest {}
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            if {$arrival > $target} {
+                continue
+            }
+            if {$arrival >= $target - $early_register_window} {
+                lappend window $candidate
+            }
+            if {$latest eq {} || $arrival > [lindex $latest 1]} {
+                set latest $candidate
+            }
         }
-        puts [format "flow: %s register %s hung on %s in column %d: %.1f ps at SS and %.1f ps at FF, from %.1f and %.1f on its leaf; the column's %d gates at %.1f ps at SS" \
-            $clock $name [$net getName] $column [dict get $after SS] [dict get $after FF] \
-            [dict get $before SS] [dict get $before FF] [llength $gates] [mean $gates]]
+        if {[llength $window] > 0} {
+            set chosen [lindex [lsort -real -index 2 $window] 0]
+        } elseif {$latest ne {}} {
+            set chosen $latest
+        } else {
+            fail "no net of column $column's $clock gate tree arrives before its earliest gates ($target ps)"
+        }
+        lassign $chosen net arrival distance
+        $iterm disconnect
+        $iterm connect $net
+        # The arrivals are read only after a timing update (trial TC13x
+        # found none at the moved pin without one)
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set after [pin_arrival $pin $clock]
+        puts [format "flow: %s register %s hung on %s in column %d's gate tree (%d nets), %.1f um from its driver: %.1f ps at SS and %.1f ps at FF, from %.1f and %.1f on its leaf; the earliest column's gates at %.1f ps at SS, its own column's at %.1f" \
+            $clock $name [$net getName] $column [llength $candidates] $distance [dict get $after SS] [dict get $after FF] \
+            [dict get $before SS] [dict get $before FF] $target [dict get $gate_means $column]]
     }
 }
 
