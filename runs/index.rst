@@ -1232,6 +1232,72 @@ at FF.
      - as F8
      - as F8
      - `Eleventh pass: the guides at the banks' edges and the columns on the extracted wires`_
+   * - B15, C21, G29, R18
+     - arc_bank
+     - ``make bank-views`` on ``5f2d4f6`` on a new machine: placement as B14, the tree as C19 of the sixth pass (not C20), global route as G22, detailed route with no marker
+     - +23.7 (global route)
+     - 0
+     - 0.0 (global route)
+     - 0
+     - 0
+     - 29,825 (global route)
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - E48, E49 (first)
+     - arc_bank
+     - the ECO's clock pass (no cell), then the timing pass stopped after 107 s on its new slow-net line (odb's wire length read as a pointer); failed
+     - +37.8 (before the timing pass)
+     - not read
+     - -4.0 (FF, before)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - E48, E49
+     - arc_bank
+     - ``make bank-views`` on ``2be41c7``: the clock pass again (no cell), the timing pass with 15 splits and 133 cells; two DRT-1231 stops recovered, 683 router markers none of which stands in the written database (checked in 5,217 s)
+     - +37.8 (before the timing pass)
+     - not read
+     - -4.0 (FF, before)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - T11
+     - arc_top
+     - ``make top-place`` on ``5f2d4f6``: placement against B15's early views, as TM5
+     - +47.2
+     - 0
+     - -3.3 (SS, ideal)
+     - 0
+     - not routed
+     - 39,438
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - TC13x
+     - arc_top
+     - trial tree on views of R18's routed bank, trunk rule at three times the minimum; stopped on the reset register's arrival read without a timing update; failed
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - TC14x, TG22x
+     - arc_top
+     - trial tree and global route on the same views, reset register on column 2's gate tree (``73465f4``)
+     - -52.1 (global route; +29.0 after the tree)
+     - -1,809.0 (global route)
+     - -25.6 (FF, global route)
+     - 0
+     - not routed
+     - 44,422 (global route)
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1282,3 +1348,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: tenth_pass.rst
 
 .. include:: eleventh_pass.rst
+
+.. include:: twelfth_pass.rst

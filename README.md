@@ -90,6 +90,24 @@ reason from a report, a review or a failing test, and each one is recorded in
   width on M6 and M7 where the kit forbids even multiples; hold, LVS, the clock
   figures and the scan output budget passed (`runs/signoff.rst`).
 
+* In the twelfth pass (`runs/twelfth_pass.rst`) the machine was new and
+  `build/` empty, so both levels ran again from synthesis through `make`. The
+  bank came out as on the sixth pass's machine, not as F8 (its tree repeats C19,
+  its global route G22), which confirms that a result is tied to the machine
+  that made it; its routed ECO stopped twice on `DRT-1231` and recovered. For
+  ST3's misses, the top's clock trunk now uses three times the minimum width
+  and spacing on M6 and M7 (the kit forbids even multiples there), and the core
+  reset register is hung on a net of its column's clock-gate tree that arrives
+  with the earliest column's gates (533.9 ps at SS against 586.4 ps on its old
+  leaf, trial TC14x). The top's tree and global route ran only as trials on
+  views of the bank's routed database (TC14x, TG22x), since the bank's finished
+  views came too late in the session: the reset register left the worst paths,
+  but setup at global route read -52.1 ps at SS, between columns, because the
+  tree clocks column 1 60 to 80 ps later than the others to meet banks 1 and 5,
+  whose clock pins arrive that much later on this tree (not traced). The
+  detailed route of that trial and the bank's finish are recorded there with
+  how far they came.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
