@@ -379,6 +379,15 @@ steps changed, and for a new block after its first routed run: run
 Known limits
 ------------
 
+* The route check (``flow/scripts/route_check.tcl``) runs the router's checker
+  once per router marker, about 7.6 s each at the bank: in the twelfth pass the
+  ECO's third route in one session left 683 markers in the router's memory, none
+  of which stood in the written database, and the check took 87 minutes to say
+  so (*Run records*, twelfth pass).
+* The slew pass's line for a net whose driver's own edge is slow gives that
+  edge as read after the buffer went in, so it names the improved edge, not the
+  one that chose the repair.
+
 * The layer RC table meets the median limit but not the 95th percentile, for the
   reason given above, and M6 differs between the levels by more than the median
   limit.

@@ -119,3 +119,14 @@ the same, since the clock pass added none.
   carry that skew. The balance on the global routes read banks 1 and 5 at 213.9
   and 204.8 ps off before its first step. Why the pins of banks 1 and 5 arrive
   so late on this tree was not traced in this pass.
+
+  A probe read the global-route guides of each bank's clock chain on TG22x's
+  database. The chains' delay stages alternate between two points 60 um apart
+  along the strip (at x 213.3 and 273.3 um in column 1), and the chains of banks
+  1 and 5 end on the far point, 86 um east of their pins. Bank 1's last wire has
+  128.2 um of guides (66.7 um on M6, 25.1 um on M7, 21.7 um on M4), bank 5's
+  281.6 um (177.3 um on M7, 47.9 um on M4, 46.2 um on M6), against 123.1 um for
+  bank 0's last wire (89.5 um on M6, 27.9 um on M7) and 224.6 um for bank 4's
+  (180.7 um on M7). Column 1's column-point net also runs 16.5 um on M2. Whether
+  these wires account for the 200 ps that the balance read on the global routes
+  was not measured.

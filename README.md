@@ -168,8 +168,14 @@ simulation, SLVT share, utilization, clock figures and margin check passing. Its
 correlation is open with the flow's (below).
 
 Open, at the top: setup and slew (in `signoff/pending` with ST3's figures), the
-clock trunk's width and spacing markers (ST3 fails on them; the trunk's rule must
-use an odd multiple of the minimum width on M6 and M7), the boundary skew of DR-8,
+clock trunk's width and spacing markers (ST3 fails on them; since `5f2d4f6` the
+trunk's rule is three times the minimum width and spacing on M6 and M7, which has
+run only in the trial route of the twelfth pass, not through sign-off), the core
+reset register's paths (since `73465f4` the register hangs on its column's gate
+tree, which took it out of the worst paths at the tree and global route of trial
+TC14x and TG22x, not yet through `make` or sign-off), the skew between column 1
+and the other columns on that trial (60 to 80 ps at SS, -52.1 ps of setup at
+global route), the boundary skew of DR-8,
 and the scan flush, reset simulation and flat timing on the finished top TF4,
 which have not run. On the new RTL the tree
 from the floorplan, the global route without overflow and the detailed route with
@@ -243,6 +249,16 @@ Known weaknesses:
 * The detailed router cleared the markers at bank 5's east edge only in the last
   of TR12's 40 iterations, with the widened guides; a later route may still end
   on them.
+* On the twelfth pass's machine the bank's routed ECO stops twice on `DRT-1231`
+  (as on the sixth pass's machine) and its third route in the same session holds
+  683 markers that do not stand in the written database; the route check, which
+  runs the router's checker once per marker, took 87 minutes to show that.
+* The top's tree clocks each column to meet its later bank. On the trial tree of
+  the twelfth pass, banks 1 and 5 read their clock pins 70 to 80 ps later than
+  the others on the global routes, so column 1 stands that much later than its
+  neighbours and paths between columns miss setup (-52.1 ps at SS on TG22x).
+  Their chains end 86 um east of their pins, where the alternating delay stages
+  leave them; that this causes the lateness was not measured.
 
 ## Tools
 
