@@ -353,6 +353,31 @@ um2 of cells on an 18,317 um2 die. The mutant check names two survivors, 90 and
 known weaknesses with their written argument (*Simulations*). DRC ran on 42 of
 the die's 210 windows, as every bank run did. S10 is the bank's first SIGNOFF PASS.
 
+S11, bank, run F9
+~~~~~~~~~~~~~~~~~
+
+S11 ran ``make signoff-bank SIGNOFF_JOBS=6`` on the bank of run F9 (twelfth pass:
+the flow of ``2be41c7`` through ``make`` on a new machine, where the bank comes out
+as on the sixth pass's machine, not as F8), with no pending row for the bank
+(excerpt)::
+
+    PASS  electrical   19 of 19 items passed, 443 s
+    PASS  slack        36 of 36 items passed, 447 s
+    PASS  clocks       16 of 16 items passed, 969 s
+    PASS  ir           2 of 2 items passed, 1613 s
+    PASS  drc          3 of 3 items passed, 1655 s
+    PASS  mutants      2 of 2 items passed, 1876 s
+    PASS  faults       1 of 1 items passed, 701 s
+    SIGNOFF PASS arc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures, now the bank's rows of ``runs/signoff.csv``: setup +38.0 ps and hold
++5.0 ps, 62.4 mW, 338,748 um of wire, 5,608.7 um2 of cells on the same 18,317 um2
+die. The mutant check names the same two survivors, 90 and 96. The project's scan
+flush (5 chains, 8,197 bits) and reset simulation (1,670 signals in 11 groups known
+from cycle 35) passed on F9's netlist as well. S10 signed off F8, which the
+seventh pass's machine made and which is gone with it; S11 signs off the bank that
+``make`` gives on this machine.
+
 ST3, top, run TF4
 ~~~~~~~~~~~~~~~~~
 

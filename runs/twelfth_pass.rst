@@ -130,3 +130,21 @@ the same, since the clock pass added none.
   (180.7 um on M7). Column 1's column-point net also runs 16.5 um on M2. Whether
   these wires account for the 200 ps that the balance read on the global routes
   was not measured.
+
+The bank's slew pass and finish (E50, F9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* E50, the slew pass, 1,482 s: before it setup +38.0 ps and hold +10.8 ps at SS,
+  hold +5.0 ps at FF; one net over 225 ps (a fence flop driving 55.6 um, 225.6 ps),
+  which took a buffer beside its driver; one round, one cell, routed with no
+  marker and no ``DRT-1231`` stop; then no net over 225 ps.
+* F9, the finish, 166 s: setup +38.0 ps at SS, hold +10.9 ps at SS and +5.0 ps at
+  FF on its own extraction (F8: +41.3 ps, +19.3 ps and +4.9 ps). The views of
+  each corner followed (61 to 67 s each).
+
+F9 is the bank that ``make`` gives on this machine from the committed files. It
+is not F8, which the seventh pass's machine made and S10 signed off; F8's files
+went with that machine.
+
+Sign-off S11 on F9 ran with SIGNOFF PASS (*Sign-off runs*), and the project's
+scan flush and reset simulation passed on F9's netlist.

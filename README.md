@@ -9,7 +9,8 @@ merges their answers. Each bank holds four 256x64 result memories, four 256x34 t
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
 for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank is signed off
-(SIGNOFF PASS, sign-off S10 on run F8). The top is not: it has been finished on
+(SIGNOFF PASS: sign-off S11 on run F9, made on this machine; S10 had signed off
+run F8 of an earlier machine). The top is not: it has been finished on
 its new merge (run TF4, setup -12.0 ps at SS), and its sign-off ST3 ended FAIL
 (see below), so the design as a whole is not signed off.
 
@@ -27,7 +28,11 @@ columns across the whole strip (`runs/merge_change.rst`). Later RTL changes need
 reason from a report, a review or a failing test, and each one is recorded in
 `runs/`. The bank is signed off; the top and so the design are not.
 
-* The bank's finished run is F8 (seventh pass, runs B14 to F8), signed off by S10
+* In the twelfth pass the bank ran again from synthesis on a new machine and
+  came out as F9 (setup +38.0 ps, hold +5.0 ps), signed off by S11 with SIGNOFF
+  PASS; its scan flush and reset simulation pass on F9. The paragraphs below
+  describe F8 of the seventh pass's machine, whose files are gone.
+* The bank's finished run was F8 (seventh pass, runs B14 to F8), signed off by S10
   with SIGNOFF PASS: setup +41.3 ps and hold +4.9 ps after extraction, no slow
   pin, DRC, LVS, drop and every other check passing. The bank ran again through
   `make` from global route in the eighth pass (G24 to E36, flow of `abf6b4d`) and
@@ -110,9 +115,9 @@ reason from a report, a review or a failing test, and each one is recorded in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +41.3 ps setup at SS after extraction | run F8, sign-off S10 |
+| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +38.0 ps setup at SS after extraction (F8: +41.3 ps) | run F9, sign-off S11 (run F8, sign-off S10) |
 | Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +19.3 ps (SS), +4.9 ps (FF); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | run F8, sign-off S10; sign-off ST2; runs TE9, TF4, sign-off ST3 |
+| Hold | no miss at SS or FF | bank +10.9 ps (SS), +5.0 ps (FF) on F9 (F8: +19.3 and +4.9 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F9 and F8, sign-offs S11 and S10; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
@@ -133,11 +138,13 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
 | RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F8: medians -5.1% (M6) to +2.2%, 95th percentiles 31.5% to 57.8%, open | `make figures` on F8 |
 | Margin check | no late surprise after extraction | bank passes (no endpoint fails at F8); top fails on the superseded top (51 of 901), open | `make figures` on F8, TF3 |
-| Scan shift flush | every bit through every chain of the final netlists | bank passes on F8 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
+| Scan shift flush | every bit through every chain of the final netlists | bank passes on F9 and F8 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
 | Reset | no control output or valid bit unknown after reset | bank passes; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S10); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S11 on F9, S10 on F8); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
 
-The bank's figures come from run F8 (flow of `cd67629`, routed ECO script of
+The bank's timing, sign-off and scan figures come from run F9 (flow of `2be41c7`,
+twelfth pass) and its sign-off S11 where the table names them; the others from
+run F8 (flow of `cd67629`, routed ECO script of
 `f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
 database on the flow of `2f222b2` (G28 to E44) and on that of `68ed45a` (E45
 to E47). The top's figures on the new RTL come from TM5 (flow of `2f222b2`) and
@@ -163,7 +170,8 @@ a clean clone at `e92da97`, 1,294 s in the steps side by side and 21 minutes 39 
 in all, with the top's routed ECO running beside them; later commits change only
 the run records and the README).
 
-Closed, at the bank: SIGNOFF PASS (S10 on F8), with its scan flush, reset
+Closed, at the bank: SIGNOFF PASS (S11 on F9 of this machine, S10 on F8 of the
+seventh pass's), with its scan flush, reset
 simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
 correlation is open with the flow's (below).
 
