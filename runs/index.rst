@@ -1265,6 +1265,28 @@ at FF.
      - not read
      - not read
      - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - TR13x
+     - arc_top
+     - trial detailed route of TG22x, trunk at three times the minimum width and spacing: no marker after 24 iterations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - E50, F9
+     - arc_bank
+     - ``make bank-views`` on ``2be41c7``: the slew pass (one net, one cell) and the finish; signed off by S11
+     - +38.0
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - not read
+     - 5,608.7 (sign-off S11)
+     - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
    * - T11
      - arc_top
      - ``make top-place`` on ``5f2d4f6``: placement against B15's early views, as TM5

@@ -131,6 +131,14 @@ the same, since the clock pass added none.
   these wires account for the 200 ps that the balance read on the global routes
   was not measured.
 
+* TR13x, the detailed route of TG22x with the trunk at three times the minimum
+  width and spacing on M6 and M7, six threads, about 88 minutes (80 minutes of
+  routing) with the bank's ECO and sign-off beside it: 18,355 markers after the
+  first iteration, then 2,895, 1,867, 118, 43, and none after the 24th; no round
+  of rerouting. The wider trunk routed clean in the router's own check. The
+  drawn widths were not measured on the database and sign-off's DRC did not run
+  on it, so whether M6.W.3 and M7.W.3 now pass stays for the next finished top.
+
 The bank's slew pass and finish (E50, F9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -109,9 +109,11 @@ reason from a report, a review or a failing test, and each one is recorded in
   views came too late in the session: the reset register left the worst paths,
   but setup at global route read -52.1 ps at SS, between columns, because the
   tree clocks column 1 60 to 80 ps later than the others to meet banks 1 and 5,
-  whose clock pins arrive that much later on this tree (not traced). The
-  detailed route of that trial and the bank's finish are recorded there with
-  how far they came.
+  whose clock pins arrive that much later on this tree (not traced). The trial's
+  detailed route TR13x ended with no marker after 24 iterations, so the wider
+  trunk routes clean in the router's check; sign-off's DRC has not yet read it.
+  The top's tree, global and detailed route then started through `make` on F9's
+  views at the end of the session.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -178,7 +180,8 @@ correlation is open with the flow's (below).
 Open, at the top: setup and slew (in `signoff/pending` with ST3's figures), the
 clock trunk's width and spacing markers (ST3 fails on them; since `5f2d4f6` the
 trunk's rule is three times the minimum width and spacing on M6 and M7, which has
-run only in the trial route of the twelfth pass, not through sign-off), the core
+run only in the trial route TR13x of the twelfth pass, with no router marker,
+not through sign-off), the core
 reset register's paths (since `73465f4` the register hangs on its column's gate
 tree, which took it out of the worst paths at the tree and global route of trial
 TC14x and TG22x, not yet through `make` or sign-off), the skew between column 1
