@@ -139,6 +139,15 @@ the same, since the clock pass added none.
   drawn widths were not measured on the database and sign-off's DRC did not run
   on it, so whether M6.W.3 and M7.W.3 now pass stays for the next finished top.
 
+  A probe extracted TR13x's wires with the kit's rules (four threads, about
+  7 minutes) and read them before any ECO: setup -87.5 ps at SS, hold -47.1 ps at
+  SS and -53.6 ps at FF (TR12 before its ECO, trial TE6x: -69.8, -53.3 and
+  -55.7 ps). The core reset register's worst path now meets setup by 24.3 ps at
+  SS, into the enable of a clock gate of column 0's answer FIFO (before: -57.3 ps
+  after the ECO's timing pass on TR12, TE8). The worst three paths run into
+  column 0's insert data (-87.5 ps), column 4's insert credit counter (-68.7 ps)
+  and the merge's buffer (-63.1 ps), between clock columns, as at global route.
+
 The bank's slew pass and finish (E50, F9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -156,3 +165,12 @@ went with that machine.
 
 Sign-off S11 on F9 ran with SIGNOFF PASS (*Sign-off runs*), and the project's
 scan flush and reset simulation passed on F9's netlist.
+
+``make figures-bank`` on F9 (about 9 minutes, four threads): SLVT 85 of 29,959
+cells (0.28%), utilization 47.9% of the rows and 59.9% of the core, port
+registers at 325.0 to 366.4 ps at SS and 195.6 to 236.3 ps at FF (spread 41.4 and
+40.8 ps), margin check passing (no endpoint fails at the end; the measured shifts
+still give 85, 35 and 10 ps against the table's 90, 35 and 20 ps). The RC
+correlation fails as before, on the 95th percentiles (31.1% on M2 to 60.4% on M6;
+medians -5.7% on M6 to +2.3%), so ``make figures`` exits with a failure, as it did
+on F8.

@@ -124,8 +124,8 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
 | SRAM macros | 72 | 72 | runs F7, TM1 |
-| SLVT share | at most 32% | bank 0.30%; top 4.45% of its own cells (superseded) | `make figures` on F8 and TF3 |
-| Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows) | `make figures` on F8 |
+| SLVT share | at most 32% | bank 0.28% on F9 (0.30% on F8); top 4.45% of its own cells (superseded) | `make figures` on F9, F8 and TF3 |
+| Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows), on F9 as on F8 | `make figures` on F9 and F8 |
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
 | Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG20, TG8 |
@@ -133,13 +133,13 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree 5,115 of 17,808 pair checks at SS and FF over the limit on the global routes, and 4,035 on the extracted wires after the ECO's column balance (9,904 before it), open | `make flat-timing` on F5 and TF3; runs TG20, TE8 |
 | Clock slew at registers | at most 60 ps at TT | bank passes; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S10, ST3, ST2 |
 | Port-register skew | at most 50 ps | bank passes; top passes on TF4 (67.2 ps on the superseded top) | sign-off S10, ST3, ST2 |
-| Insertion at the bank's port registers | reported at SS and FF | 321.0 to 365.1 ps at SS, 193.3 to 237.0 ps at FF | `make figures` on F8 |
+| Insertion at the bank's port registers | reported at SS and FF | 325.0 to 366.4 ps at SS, 195.6 to 236.3 ps at FF on F9 (F8: 321.0 to 365.1 and 193.3 to 237.0 ps) | `make figures` on F9 and F8 |
 | Slew, signal pins | at most 250 ps | bank passes; top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S10, ST3, ST2 |
 | Static IR drop | 1.0% bank, 1.5% top | bank passes; top passes on TF4 | sign-off S10, ST3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
-| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F8: medians -5.1% (M6) to +2.2%, 95th percentiles 31.5% to 57.8%, open | `make figures` on F8 |
-| Margin check | no late surprise after extraction | bank passes (no endpoint fails at F8); top fails on the superseded top (51 of 901), open | `make figures` on F8, TF3 |
+| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F9: medians -5.7% (M6) to +2.3%, 95th percentiles 31.1% to 60.4% (on F8: -5.1% to +2.2%, 31.5% to 57.8%), open | `make figures` on F9 and F8 |
+| Margin check | no late surprise after extraction | bank passes (no endpoint fails at F9, nor at F8); top fails on the superseded top (51 of 901), open | `make figures` on F8, TF3 |
 | Scan shift flush | every bit through every chain of the final netlists | bank passes on F9 and F8 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
 | Reset | no control output or valid bit unknown after reset | bank passes; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
 | Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S11 on F9, S10 on F8); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
