@@ -106,7 +106,9 @@ reason from a report, a review or a failing test, and each one is recorded in
   with the earliest column's gates (533.9 ps at SS against 586.4 ps on its old
   leaf, trial TC14x). The top's tree and global route ran only as trials on
   views of the bank's routed database (TC14x, TG22x), since the bank's finished
-  views came too late in the session: the reset register left the worst paths,
+  views came too late in the session: the reset register left the worst paths
+  (its worst meets setup by 24.3 ps at SS on the extracted wires of the trial
+  route TR13x, before any ECO),
   but setup at global route read -52.1 ps at SS, between columns, because the
   tree clocks column 1 60 to 80 ps later than the others to meet banks 1 and 5,
   whose clock pins arrive that much later on this tree (not traced). The trial's
