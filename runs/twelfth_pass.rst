@@ -174,3 +174,22 @@ still give 85, 35 and 10 ps against the table's 90, 35 and 20 ps). The RC
 correlation fails as before, on the 95th percentiles (31.1% on M2 to 60.4% on M6;
 medians -5.7% on M6 to +2.3%), so ``make figures`` exits with a failure, as it did
 on F8.
+
+CI: ``.ci/run`` on a clean clone of ``73465f4``, with an empty HOME, passed 8 of
+8 steps in 1,305 s (the longest step, the top's bench, 1,299 s), beside the bank's
+routed ECO and the trial tree TC14x. The later commits of this pass change only
+the run records, the flow guide, the pending rows and the README.
+
+Open after this pass
+~~~~~~~~~~~~~~~~~~~~
+
+* The top through ``make`` on F9's views: its tree, global and detailed route
+  were started at the end of the session (TC15 onward) and are not recorded
+  here; the ECO, finish and sign-off of a top with the new trunk rule and the
+  reset register's new place have not run.
+* Column 1's lateness on this machine's tree (banks 1 and 5 read 70 to 80 ps
+  later at their clock pins on the global routes), which sets the worst setup
+  paths of TG22x and TR13x; the boundary skew of DR-8.
+* The ECO's slow nets at the top: the new lines will say where they run in the
+  next top ECO.
+* The route check's cost per marker, and the RC table's 95th percentile.

@@ -170,9 +170,10 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `e92da97`, 1,294 s in the steps side by side and 21 minutes 39 s
-in all, with the top's routed ECO running beside them; later commits change only
-the run records and the README).
+a clean clone at `73465f4` on the twelfth pass's machine, 1,299 s in the steps
+side by side and 1,305 s in all, with the bank's routed ECO and a trial of the
+top's tree running beside them; later commits change only the run records, the
+flow guide, the pending rows and the README).
 
 Closed, at the bank: SIGNOFF PASS (S11 on F9 of this machine, S10 on F8 of the
 seventh pass's), with its scan flush, reset
