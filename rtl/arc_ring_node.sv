@@ -213,7 +213,7 @@ module arc_ring_node
 
   arc_clock_gate u_holding_gate (
     .clk         (clk),
-    .enable      (capture || !rst_n),
+    .enable      (capture),
     .test_enable (test_enable),
     .gated_clk   (holding_clk)
   );
@@ -221,6 +221,12 @@ module arc_ring_node
   always_ff @(posedge holding_clk) begin
     holding <= holding_next;
   end
+
+  // Check that the word changes only at a capture
+  // The ring side loads it into the frame after the acknowledge has crossed,
+  // with no relation to clk, so a change at any other edge reaches the frame.
+  holding_stable: assert property (@(posedge clk) $changed(holding) |-> $past(capture))
+    else $error("ring node: holding word changed without a capture");
 
   // Count events
   for (genvar i = 0; i < COUNTER_COUNT; i++) begin : g_counter

@@ -14,8 +14,10 @@
 # not hold").
 #
 # Each marker of ROUTE_CHECK_MARKERS (the router's report) is checked afresh on
-# ROUTE_CHECK_DB in a box that reaches 5 um beyond it. It stands when the fresh
-# check finds a marker of the same type on the same layer that touches it. The
+# ROUTE_CHECK_DB in a box that reaches 5 um beyond it. Markers whose boxes fit
+# together in a window of 40 um share one check, since each check costs about
+# 7.6 s whatever its size. A marker stands when the fresh check finds a marker
+# of the same type on the same layer that touches it. The
 # markers that stand go to ROUTE_CHECK_REPORT in the router's format, and their
 # number is printed on a line of its own. The whole die is not checked afresh
 # here: a bare check of the router's tiles also reports markers at the tiles'
@@ -69,32 +71,67 @@ set_routing_layers -signal $level(min_layer)-$level(max_layer) \
     -clock $level(min_clock_layer)-$level(max_layer)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set start [clock seconds]
+
+# Group the markers into windows of at most 40 um a side
+set window 40.0
+set groups {}
+foreach marker [lsort -real -index 3 $router_markers] {
+    lassign $marker kind names layer x0 y0 x1 y1
+    set bx0 [expr {$x0 - 5}]
+    set by0 [expr {$y0 - 5}]
+    set bx1 [expr {$x1 + 5}]
+    set by1 [expr {$y1 + 5}]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx0 gy0 gx1 gy1 members
+        set ux0 [expr {min($gx0, $bx0)}]
+        set uy0 [expr {min($gy0, $by0)}]
+        set ux1 [expr {max($gx1, $bx1)}]
+        set uy1 [expr {max($gy1, $by1)}]
+        if {$ux1 - $ux0 <= $window && $uy1 - $uy0 <= $window} {
+            lappend members $marker
+            lset groups $index [list $ux0 $uy0 $ux1 $uy1 $members]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend groups [list $bx0 $by0 $bx1 $by1 [list $marker]]
+    }
+}
+puts "flow: [llength $router_markers] markers in [llength $groups] windows"
+
+# Check each window afresh and keep the markers that the check finds again
 set standing {}
 set box_report $build_dir/reports/route_check_box.rpt
-foreach marker $router_markers {
-    lassign $marker kind names layer x0 y0 x1 y1
+foreach group $groups {
+    lassign $group gx0 gy0 gx1 gy1 members
     set box {}
-    foreach value [list [expr {$x0 - 5}] [expr {$y0 - 5}] [expr {$x1 + 5}] [expr {$y1 + 5}]] {
+    foreach value [list $gx0 $gy0 $gx1 $gy1] {
         lappend box [expr {round($value * $dbu)}]
     }
     file delete -force $box_report
     drt::check_drc -output_file $box_report -box $box
     if {![file exists $box_report]} {
-        fail "the check of the box around a $kind marker wrote no report"
+        fail "the check of the window ($gx0, $gy0) - ($gx1, $gy1) wrote no report"
     }
-    set found 0
-    foreach fresh [read_markers $box_report] {
-        lassign $fresh fresh_kind fresh_names fresh_layer fx0 fy0 fx1 fy1
-        if {$fresh_kind eq $kind && $fresh_layer eq $layer
-                && $fx0 <= $x1 && $x0 <= $fx1 && $fy0 <= $y1 && $y0 <= $fy1} {
-            set found 1
-            break
+    set fresh_markers [read_markers $box_report]
+    foreach marker $members {
+        lassign $marker kind names layer x0 y0 x1 y1
+        set found 0
+        foreach fresh $fresh_markers {
+            lassign $fresh fresh_kind fresh_names fresh_layer fx0 fy0 fx1 fy1
+            if {$fresh_kind eq $kind && $fresh_layer eq $layer
+                    && $fx0 <= $x1 && $x0 <= $fx1 && $fy0 <= $y1 && $y0 <= $fy1} {
+                set found 1
+                break
+            }
         }
-    }
-    if {$found} {
-        lappend standing $marker
-    } else {
-        puts "flow: not in the written database: $kind ($names) at ($x0, $y0) - ($x1, $y1) on $layer"
+        if {$found} {
+            lappend standing $marker
+        } else {
+            puts "flow: not in the written database: $kind ($names) at ($x0, $y0) - ($x1, $y1) on $layer"
+        }
     }
 }
 file delete -force $box_report
