@@ -58,13 +58,17 @@ ci-flow:
 
 # Input hashes
 # A stage reruns when the content of its inputs changes: each stamp holds a hash
-# of its inputs and is rewritten only when that hash differs. The new hash goes
+# of its inputs and is rewritten only when that hash differs. Of the margin
+# table, a stamp hashes only the figures of every level and of its own, so that a
+# new top margin leaves the bank's results standing. The new hash goes
 # to a file of this shell's own, since CI runs make processes side by side that
 # may hash the same stage.
+stamp_level = $(notdir $(patsubst %/stamps/,%,$(dir $(1))))
 define hash_inputs
 	@mkdir -p $(@D)
 	@set -o pipefail; new=$@.new.$$$$; \
-	{ sha256sum $(sort $(1)); echo "$(2)"; } | sha256sum > $$new || { rm -f $$new; exit 1; }; \
+	{ sha256sum $(sort $(1)); echo "$(2)"; \
+	  awk -F, '$$1 == "*" || $$1 == "$(call stamp_level,$@)" {print $$1, $$2, $$3, $$4}' flow/tech/margins.csv; } | sha256sum > $$new || { rm -f $$new; exit 1; }; \
 	if cmp -s $$new $@; then rm -f $$new; \
 	else mv -f $$new $@; echo "make: inputs of $@ changed"; fi
 endef
@@ -82,7 +86,7 @@ endef
 YOSYS_VERSION = $(shell yosys -V)
 OPENROAD_VERSION = $(shell openroad -version 2>/dev/null | tail -1)
 FLOW_COMMON := flow/scripts/setup.tcl flow/tech/libraries.tcl flow/tech/dont_use.tcl \
-	flow/tech/clock_cells.tcl flow/tech/layer_rc.csv flow/tech/margins.csv
+	flow/tech/clock_cells.tcl flow/tech/layer_rc.csv
 OPENROAD_COMMON := $(FLOW_COMMON) flow/scripts/openroad.tcl
 RTL_FILES := $(wildcard rtl/*.sv)
 # The bank reads only its own sources (rtl/arc_bank.f), so that a change in the
