@@ -86,11 +86,13 @@ Checkpoints and reruns
 A stage reruns when the content of its inputs changes, not their dates. For each
 stage ``make`` writes a stamp in ``build/LEVEL/stamps/`` that holds a hash of the
 stage's inputs: the previous checkpoint, the stage scripts, the level's files, the
-shared flow files (``setup.tcl``, the technology lists, ``layer_rc.csv`` and
-``margins.csv``) and the tool's version. The detailed route and the ECO also hash
-the thread count, because the router's result depends on it. The stamp is
-rewritten only when the hash differs, so touching a file reruns nothing, while a
-change to ``layer_rc.csv`` or ``margins.csv`` reruns every level from synthesis.
+shared flow files (``setup.tcl``, the technology lists and ``layer_rc.csv``), the
+figures of ``margins.csv`` for level ``*`` and for the stage's own level, and the
+tool's version. The detailed route and the ECO also hash the thread count, because
+the router's result depends on it. The stamp is rewritten only when the hash
+differs, so touching a file reruns nothing. A change to ``layer_rc.csv`` reruns
+every level from synthesis, and a new margin reruns only its level; the basis
+column of ``margins.csv`` is not hashed.
 
 To rerun one stage alone, delete its stamp. To run a stage script by hand, give it
 the environment that ``make`` gives it (``LEVEL``, ``BUILD_DIR``, ``TECH_DIR``,
@@ -380,10 +382,9 @@ Known limits
 ------------
 
 * The route check (``flow/scripts/route_check.tcl``) runs the router's checker
-  once per router marker, about 7.6 s each at the bank: in the twelfth pass the
-  ECO's third route in one session left 683 markers in the router's memory, none
-  of which stood in the written database, and the check took 87 minutes to say
-  so (*Run records*, twelfth pass).
+  once per window of 40 um that holds router markers, about 7.6 s each at the
+  bank whatever the window's size. Markers spread over the whole block still
+  cost a check each.
 * The slew pass's line for a net whose driver's own edge is slow gives that
   edge as read after the buffer went in, so it names the improved edge, not the
   one that chose the repair.

@@ -290,7 +290,9 @@ Handshake
 
 A transfer happens at a rising edge of ``clk`` at which valid and ready are both 1. Once
 the block raises ``verdict_valid`` or ``replay_valid``, it holds valid and data unchanged
-until the transfer. The block's neighbours must do the same on request and insert. Ready
+until the transfer. The block's neighbours must do the same on request and insert. While
+the core reset holds ``request_ready`` or ``insert_ready`` at 0, valid may fall. A request
+or insert still offered at ``T`` (`Resets at the ports`_) is taken as a new one. Ready
 may be 0 or 1 whether or not valid is 1, and may change at any edge.
 
 The acknowledgment has no ready. An acknowledgment is taken at every edge at which
@@ -333,9 +335,10 @@ and its reference model releases contexts by DR-13.
        relies on this rule, and with three or more refused PSNs out of order it does
        not keep their order alone (*Specification*, section "Way selection").
    * - Sweep
-     - The watermark of a source moves less than 2\ :sup:`22` within any
-       256 x ``scrub_interval`` cycles (one scrub sweep), and the scrub is not turned
-       off while the source has stored results.
+     - The watermark of a source moves less than 2\ :sup:`22` within any scrub sweep
+       (256 times the interval that the hardware takes, so 512 cycles for a written 1),
+       and the scrub is turned off only while the bank holds no stored result, acked
+       results that no lookup, scrub or CLOSE has removed included.
    * - M-2
      - An insert is transferred while the watermark of its source is not valid or is less
        than 2\ :sup:`22` past the insert's PSN: ``(wm - psn) mod 2^24`` is below
@@ -491,8 +494,8 @@ see, and the following becomes free:
 
 * whether an acknowledgment taken after ``r + 2`` is seen,
 * whether an insert transferred after ``r`` is seen,
-* whether an insert transferred up to ``r`` is seen, if that insert had to wait in the
-  top for an insert credit (the bank then holds six inserts not yet issued),
+* whether an insert transferred up to ``r`` is seen, if that insert, or an insert ahead
+  of it in the top, had to wait for an insert credit,
 * when the answer is offered, and the order of answers of different banks.
 
 These hold in every case:
@@ -500,8 +503,9 @@ These hold in every case:
 * Requests of one bank take effect in the order of their transfers, and so do inserts
   of one bank and acknowledgments of one bank.
 * A request sees every acknowledgment of its bank taken up to ``r + 2``, and every insert
-  of its bank transferred up to ``r`` that did not wait for an insert credit, because an
-  insert issues ahead of any lookup that reaches the bank with it or after it.
+  of its bank transferred up to ``r`` that neither waited for an insert credit nor queued
+  behind one that did, because an insert issues ahead of any lookup that reaches the
+  bank with it or after it.
 * A duplicate of an atomic that is in flight or stored gets IN_PROGRESS or the replay,
   and never EXECUTE.
 
@@ -563,8 +567,9 @@ replay ports in that order in the following sense. A replay of bank ``b`` is tra
 only after every verdict of bank ``b`` produced before it has been transferred.
 Verdicts of one bank are transferred in the order in which the bank produced them, and so
 are replays of one bank. A verdict can be transferred before a replay that its bank
-produced earlier, while that replay waits on ``replay_ready``. The order between banks is
-free.
+produced earlier, while that replay waits on ``replay_ready``. Behind any other replay of
+its bank, a verdict also waits for ``replay_ready``. Banks that compete for one output
+are served in round-robin order, bank 0 first after the core reset.
 
 Resets at the ports
 -------------------
@@ -587,9 +592,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - Let ``k`` be the first ``clk`` edge that samples it 1. The reset ends at edge
        ``T``, the first edge that samples ``request_ready`` 1, which is also the first
        that samples ``insert_ready`` 1. ``T`` lies between ``k + 34`` and ``k + 40``,
-       because the top stretches the core reset by 32 cycles. A request, insert or
-       acknowledgment at ``T`` is taken. Acknowledgments before ``T - 1`` are ignored,
-       and one at ``T - 1`` may or may not be taken. The top's acknowledgments counter
+       because the top stretches the core reset by 32 cycles. A fall of ``rst_n``
+       before ``T`` starts the reset again, and ``T`` then follows the ``k`` of the
+       last rise. A request, insert or acknowledgment at ``T`` is taken.
+       Acknowledgments before ``T - 1`` are ignored, and one at ``T - 1`` may or may
+       not be taken. The top's acknowledgments counter
        counts exactly the acknowledgments that are taken, so it includes one at
        ``T - 1`` only when that one is taken.
    * - After the core reset
@@ -749,14 +756,17 @@ cycles takes most of the issue slots.
 
 Counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset. A
 write to a read-only register has no effect. After the block has been idle for 16
-``clk`` cycles, a counter read returns the exact count of every event before.
+``clk`` cycles, a counter read returns the exact count of every event before. During
+traffic a read returns the counter's value at one ``clk`` edge while the frame waits in
+its node.
 
-A counter read that reaches its node while the core reset is asserted returns 0 at once.
-This holds at the top node as at a bank, because the top's counters also count on
-``clk`` and are cleared with the core reset. A counter read in progress when the core
+A counter read that reaches its node while that node's ``core_reset`` bit is 1 returns 0
+without the handshake, in the 9-cycle round trip. This holds at the top node as at a
+bank, because the top's counters also count on ``clk`` and are cleared with the core
+reset. A counter read in progress when the core
 reset begins returns 0 or the count before the reset.
-A read never waits for the core reset to end. A write of 1 to state_lost while the core
-reset is still asserted leaves it set.
+A read never waits for the core reset to end. A write of 1 to state_lost that reaches
+the node while its ``core_reset`` bit is 1 leaves it set.
 
 Bank ports
 ----------
