@@ -111,8 +111,9 @@ First review
      - An entry lives 72 cycles, not 64, so at a depth of 8 eight banks fall short of one
        new atomic per cycle.
      - minor
-     - Rate ``INFLIGHT_DEPTH`` / 72, depth at least 10.
-     - ``test=workload``
+     - Rate at most ``INFLIGHT_DEPTH`` / 75 (an entry serves one atomic every 75
+       cycles), depth at least 10. The requirement's depth/64 is missed.
+     - ``test=workload``, ``make bank-rate``
    * - DR-12
      - Source, PSN and status are 40 bits and do not fit the 34-bit tag word.
      - minor

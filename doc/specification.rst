@@ -591,7 +591,9 @@ by 10% each way, and every figure that rests on those views is an estimate.
 Three kinds of signal cross between the domains.
 
 * Configuration (``scrub_interval``) is held in the ring domain and synchronized bit by
-  bit into ``clk`` in ``arc_sync``. It is static while traffic runs.
+  bit into ``clk`` in ``arc_sync``. Software writes it only while no traffic runs. A ring
+  reset can still return it to 1,024 at any time, so the sweep rule must also hold at
+  1,024.
 * A counter is read through a toggle handshake. The ring node toggles a request, the
   ``clk`` side copies the counter into a holding register and toggles back, and the ring
   node takes the stable holding register.
@@ -636,8 +638,8 @@ state-lost bit.
        buffers, and each bank's FIFOs, pipeline and in-flight table. Clears every
        valid bit, watermark-valid bit, fence and counter, and restores every credit.
        Sets each bank's state-lost bit. The ring keeps running, and a counter read
-       answers 0 at once while the core reset is asserted, at the top node as at a
-       bank.
+       that reaches a node while its ``core_reset`` bit is 1 answers 0 without the
+       handshake, at the top node as at a bank.
    * - Ring (``ring_rst_n``)
      - Returns configuration to its defaults and drops frames in the ring. Leaves the
        state-lost bits and all traffic untouched.
@@ -667,19 +669,25 @@ Sizes and margins
      - E1 to the first edge that samples the output valid
      - 10 of 10 cycles
    * - In-flight entry life
-     - From the lookup's E6 to its insert's E5: 5 cycles to the verdict transfer, the
-       64-cycle execution round trip at the block edge, 4 cycles from insert
-       acceptance to E5
-     - 73 cycles
+     - Held 73 cycles from the lookup's E6 to its insert's E5: 5 cycles to the verdict
+       transfer, the 64-cycle execution round trip at the block edge, 4 cycles from
+       insert acceptance to E5. An insert transferred at ``t`` frees the entry at its
+       E5 (``t + 4``). A lookup transferred at ``t`` or ``t + 1`` issues after the
+       insert and can reserve the entry again at its E6 (``t + 6``), 2 cycles later.
+     - 75 cycles
    * - Minimum depth
-     - Eight banks must absorb one new atomic a cycle: 8 x D / 73 >= 1 gives 10
+     - Eight banks must absorb one new atomic a cycle: 8 x D / 75 >= 1 gives 10
      - 10
    * - ``INFLIGHT_DEPTH``
      - The depth within 10 to 32 that brings the bank nearest 24,000 cells (below)
      - 32
    * - Atomics per bank
-     - ``INFLIGHT_DEPTH`` / 73 = 32 / 73
-     - 0.44 a cycle
+     - At most ``INFLIGHT_DEPTH`` / 75 = 32 / 75. The testbench's ``bank_rate`` run
+       (``make bank-rate``) measures 0.42 with one bank, 32 sources, every insert 64
+       cycles after its verdict's transfer, a new atomic at the next edge and the
+       outputs always ready. It stays below the bound because inserts take the issue
+       slot ahead of lookups.
+     - 0.43 a cycle, 0.42 measured
    * - Answer words in the top
      - For each bank 8 in the answer FIFO's storage, its head register and 4 in the
        merge buffer (see `Credits and FIFO depths`_), 102 bits each, for 8 banks
@@ -755,8 +763,10 @@ the largest accepted depth stays below 24,000, so 32 is the nearest depth within
 32. Every other cell count in this document comes from the project's own flow, which
 synthesizes the bank at a depth of 32 to 23,358 cells with the same 7,877 flip-flops,
 still below 24,000. The run records give the figures of each run. The eight banks
-together then sustain 3.5 new atomics a cycle when the traffic is spread over their
-sources.
+together then sustain 3.4 new atomics a cycle when the traffic is spread over their
+sources. A bank misses the requirement's depth/64 (0.50 a cycle at a depth of 32),
+because an entry is held from its lookup's commit to its insert, and the block's own
+cycles come on top of the 64-cycle round trip.
 
 Way selection has the cycle from E5 to E6. At SS the memory output arrives after
 218 ps x 1.1 = 240 ps, and the uncertainty and the setup of the E6 flip-flops take about
@@ -1418,8 +1428,10 @@ runs are named below, and *Design review* gives the case that each covers.
        refused before an earlier one
    * - ``test=core_reset``
      - Core reset alone in mid-traffic, beginning while a counter read waits in its
-       node, a short ``rst_n`` pulse, ring reads during it, an access in the first
-       cycle after it
+       node and five times while a read's handshake is in flight, a short ``rst_n``
+       pulse, ring reads during it, an access in the first cycle after it. The ring
+       node's assertion that its holding word changes only at a capture runs in
+       every RTL run.
    * - ``test=ring_reset``
      - Ring reset alone in mid-traffic, and a frame in the first cycle after it
    * - ``test=close``
@@ -1431,3 +1443,6 @@ runs are named below, and *Design review* gives the case that each covers.
        first), one bank sending verdicts, then replays, then both in turn at one a
        cycle with every answer after 10 cycles, and eight banks released at once at
        one verdict and one replay a cycle, each output serving its banks in turn
+   * - ``test=bank_rate``
+     - New atomics a cycle in one bank with 32 sources (``make bank-rate``, outside
+       sign-off's runs), against the requirement's depth/64

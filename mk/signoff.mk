@@ -60,7 +60,7 @@ bump-plan-check: $(BUILD)/arc_top/pdn.odb
 
 # The project's own checks on the finished levels
 SIGNOFF_SCRIPTS := scan-flush-bank scan-flush-top reset-sim-bank reset-sim-top \
-	figures-bank figures-top flat-timing
+	figures-bank figures-top flat-timing bank-rate
 
 scan-flush-bank: ; @$(MAKE) --no-print-directory scan-flush LEVEL=arc_bank SCAN_NETLIST=$(BUILD)/arc_bank/final.v
 scan-flush-top: ; @$(MAKE) --no-print-directory scan-flush LEVEL=arc_top SCAN_NETLIST=$(BUILD)/arc_top/final.v

@@ -20,6 +20,9 @@ module arc_tb;
   localparam int FLOWS = 128;
   localparam int ATOMIC_CYCLES = 64;
   localparam int ACK_DELAY = 96;
+  localparam int RATE_BANK = 0;
+  localparam int RATE_WARM_UP = 3000;
+  localparam int RATE_WINDOW = 15000;
 
   // Clocks and resets
   real  period_ns;
@@ -223,6 +226,13 @@ module arc_tb;
   } retransmit_t;
 
   retransmit_t retransmit_queue[$];
+
+  // Bank rate stimulus
+  bit     rate_on = 0;
+  longint rate_window_start = -1;
+  longint rate_window_end = -1;
+  longint rate_executes = 0;
+  longint rate_retries = 0;
 
   // Report a failure
   function automatic void fail(string text);
@@ -542,6 +552,31 @@ module arc_tb;
           again.due = cycle + 16 + longint'($urandom_range(31));
           retransmit_queue.push_back(again);
         end
+      end
+      default: ;
+    endcase
+    if (rate_on)
+      rate_verdict(verdict);
+  endfunction
+
+  // Answer a verdict of the bank rate test as the transport does
+  function automatic void rate_verdict(verdict_word_t verdict);
+    bit counted;
+    counted = cycle >= rate_window_start && cycle < rate_window_end;
+    if (verdict_match.found && answer_of_context[verdict_match.context_id].appeared != cycle)
+      fail($sformatf("verdict of source %0d psn %06h was taken after the edge at which it was first offered", verdict.source,
+                     verdict.psn));
+    case (int'(verdict.kind))
+      EXECUTE: begin
+        void'(request_sorted(verdict.source, verdict.psn + 24'd1, OP_FETCH_ADD, cycle + ATOMIC_CYCLES + 1));
+        acknowledge_sorted(verdict.source, verdict.psn, cycle + ATOMIC_CYCLES + 2);
+        if (counted)
+          rate_executes++;
+      end
+      RETRY: begin
+        void'(request_sorted(verdict.source, verdict.psn, OP_FETCH_ADD, cycle + 1));
+        if (counted)
+          rate_retries++;
       end
       default: ;
     endcase
@@ -1051,6 +1086,50 @@ module arc_tb;
       fail($sformatf("request rate %0.4f is below the specification's 0.99", rate));
     if (kind_count[EXECUTE] == 0 || kind_count[REPLAY] == 0 || kind_count[IN_PROGRESS] == 0 || kind_count[STALE] == 0)
       fail("workload did not produce every kind of answer");
+  endtask
+
+  // Sustained rate of new atomics in one bank
+  task automatic test_bank_rate();
+    longint start;
+    real rate;
+    real required;
+    required = real'(INFLIGHT_DEPTH) / real'(ATOMIC_CYCLES);
+    $display("bank_rate: %0d sources of bank %0d with one fetch-add in flight each", INFLIGHT_DEPTH, RATE_BANK);
+    $display("bank_rate: EXECUTE taken at t, insert at t + %0d, next PSN at t + %0d, acknowledgment at t + %0d", ATOMIC_CYCLES,
+             ATOMIC_CYCLES + 1, ATOMIC_CYCLES + 2);
+    watchdog_cycles = RATE_WARM_UP + RATE_WINDOW + 4000;
+    start = cycle;
+    rate_window_start = start + RATE_WARM_UP;
+    rate_window_end = rate_window_start + RATE_WINDOW;
+    insert_stalls = 0;
+    rate_on = 1;
+
+    // Spread the first atomics over one round trip
+    for (int k = 0; k < INFLIGHT_DEPTH; k++)
+      void'(request_sorted(10'(8 * k + RATE_BANK), 24'(4096 * k + 7), OP_FETCH_ADD, start + 1 + 2 * k));
+
+    // Run the warm-up and the counted window
+    while (cycle < rate_window_end) begin
+      wait_cycles((rate_window_end - cycle < 3000) ? int'(rate_window_end - cycle) : 3000);
+      $display("bank_rate: cycle %0d, %0d EXECUTE, %0d RETRY, %0d counted in the window", cycle - start, kind_count[EXECUTE],
+               kind_count[RETRY], rate_executes);
+    end
+    rate_on = 0;
+    wait_quiet();
+    check_bank_counters(RATE_BANK);
+
+    // Report the rate against depth/64
+    rate = real'(rate_executes) / real'(RATE_WINDOW);
+    $display("bank_rate: %0d new atomics and %0d RETRY in %0d cycles after %0d cycles of warm-up", rate_executes, rate_retries,
+             RATE_WINDOW, RATE_WARM_UP);
+    $display("bank_rate: EXECUTE %0d RETRY %0d IN_PROGRESS %0d STALE %0d REPLAY %0d", kind_count[EXECUTE], kind_count[RETRY],
+             kind_count[IN_PROGRESS], kind_count[STALE], kind_count[REPLAY]);
+    $display("bank_rate: insert_ready low in %0d cycles with an insert offered", insert_stalls);
+    $display("FIGURE bank_rate %0.4f", rate);
+    $display("bank_rate: bank %0d takes %0.4f new atomics a cycle with a %0d-cycle round trip, against depth/%0d = %0.4f",
+             RATE_BANK, rate, ATOMIC_CYCLES, ATOMIC_CYCLES, required);
+    if (rate_executes == 0)
+      fail("no new atomic executed in the counted window");
   endtask
 
   // Uncontended latency of every answer kind in every bank
@@ -1947,8 +2026,10 @@ module arc_tb;
     logic [9:0] source;
     logic [11:0] context_id;
     logic [11:0] first;
-    $display("core_reset: traffic, then rst_n low while a counter read waits in bank 7's node");
     watchdog_cycles = 20000;
+    reset_across_read(5);
+
+    $display("core_reset: traffic, then rst_n low while a counter read waits in bank 7's node");
     flows_start();
     workload_on = 1;
     wait_cycles(400);
@@ -2059,6 +2140,80 @@ module arc_tb;
     if (value != 0 && (longint'(value) < low || longint'(value) > high))
       fail($sformatf("bank %0d miss counter read waiting at the core reset gave %0d, expected 0 or %0d to %0d", bank, value,
                      low, high));
+  endtask
+
+  // Drop rst_n while a read of a bank's hit counter waits in its node for the handshake with clk, 1.5 to 3.5 ring cycles
+  // after the node takes the frame. The clk side copies the counter about 1.3 cycles after that edge and the node sends
+  // the frame on about 4 cycles after it, so the falls land between the copy and the send. The read must return 0 or
+  // the count before the reset.
+  task automatic reset_across_read(int bank);
+    logic [11:0] contexts[8];
+    logic [31:0] value;
+    longint low;
+    longint high;
+    longint arrival;
+    realtime taken_at;
+    realtime fell_at;
+    bit fell_in_flight;
+    for (int half_cycles = 3; half_cycles <= 7; half_cycles++) begin
+      int replays;
+      logic [23:0] psn;
+      replays = half_cycles - 1;
+      psn = 24'h000100 + 24'(half_cycles);
+
+      // Store results and replay them
+      $display("core_reset: %0d replays in bank %0d, then rst_n falls %0.1f ring cycles into a read of its hit counter",
+               replays, bank, real'(half_cycles) / 2.0);
+      atomic_unit_on = 1;
+      for (int k = 0; k < replays; k++)
+        contexts[k] = request(10'(8 * (40 + k) + bank), psn);
+      for (int k = 0; k < replays; k++)
+        expect_answer(contexts[k], EXECUTE, $sformatf("bank %0d: atomic %0d before the counter read", bank, k));
+      wait_quiet();
+      for (int k = 0; k < replays; k++)
+        contexts[k] = request(10'(8 * (40 + k) + bank), psn);
+      for (int k = 0; k < replays; k++)
+        expect_answer(contexts[k], REPLAY, $sformatf("bank %0d: duplicate %0d before the counter read", bank, k));
+      wait_quiet();
+      model.counter_bounds(bank, BANK_HITS, cycle, low, high);
+      if (low == 0)
+        fail($sformatf("bank %0d: no hits counted before the counter read", bank));
+
+      // Read the counter and drop rst_n at the offset
+      fork
+        ring_read(ring_target_of_bank(bank), BANK_HITS, value);
+        begin
+          while (!ring_busy)
+            @(negedge ring_clk);
+          arrival = ring_sent_cycle + 1 + longint'(ring_target_of_bank(bank));
+          while (ring_cycle < arrival)
+            @(negedge ring_clk);
+          taken_at = $realtime - RING_HALF_PERIOD_NS;
+          #(RING_HALF_PERIOD_NS * real'(half_cycles - 1));
+          @(negedge clk);
+          fell_in_flight = ring_busy;
+          fell_at = $realtime;
+          rst_n = 0;
+        end
+      join
+
+      // Check the value at the port
+      $display("core_reset: rst_n fell %0.2f ns after the node took the read, which returned %0d after %0d ring cycles (count %0d)",
+               fell_at - taken_at, value, ring_wait, low);
+      if (!fell_in_flight)
+        fail($sformatf("bank %0d: rst_n fell after the hit counter read had returned", bank));
+      if (value != 0 && (longint'(value) < low || longint'(value) > high))
+        fail($sformatf("bank %0d hit counter read across the core reset gave %0d, expected 0 or %0d to %0d", bank, value, low,
+                       high));
+
+      // Release the core reset
+      wait_cycles(RESET_GRACE + 8);
+      @(negedge clk);
+      rst_n = 1;
+      while (!core_up)
+        @(negedge clk);
+      wait_cycles(8);
+    end
   endtask
 
   // Ring reset alone, in mid-traffic
@@ -2801,6 +2956,7 @@ module arc_tb;
         test_order();
         test_merge();
       end
+      "bank_rate": test_bank_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
