@@ -124,6 +124,7 @@ reason from a report, a review or a failing test, and each one is recorded in
 | Hold | no miss at SS or FF | bank +10.9 ps (SS), +5.0 ps (FF) on F9 (F8: +19.3 and +4.9 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F9 and F8, sign-offs S11 and S10; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
+| New atomics per bank | depth/64 with a 64-cycle round trip: 0.50 a cycle at the depth of 32 | 0.4174 a cycle, missed: an in-flight entry serves one atomic every 75 cycles at best, so a depth of 32 gives at most 0.43 (in `signoff/pending`) | `make bank-rate` (bench run `test=bank_rate`) on `244b03c` |
 | Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
 | SRAM macros | 72 | 72 | runs F7, TM1 |
 | SLVT share | at most 32% | bank 0.28% on F9 (0.30% on F8); top 4.45% of its own cells (superseded) | `make figures` on F9, F8 and TF3 |
