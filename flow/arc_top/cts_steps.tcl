@@ -15,6 +15,9 @@ set strip_stage_cell BUFx12f_ASAP7_75t_L
 # ring_clk's pairs are not held to the bank skew limit at 100 MHz, so its
 # stages stand together, where each adds a known delay.
 set strip_stage_span [dict create clk 60.0 ring_clk 0.0]
+
+# Clocks whose columns are brought to one level, not only to their own banks
+set common_level_clocks {clk}
 set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_clocks {clk ring_clk}
 
@@ -825,8 +828,9 @@ proc bank_offsets {clock banks pairs insertion} {
     return $offsets
 }
 
-# Delay each column's strip registers until its later bank meets them, then
-# delay the earlier bank until it meets them too
+# Delay each column's strip registers until its later bank meets them, and
+# for a clock of common_level_clocks until every column stands at one level,
+# then delay each earlier bank until it meets its registers too
 # The bank's port registers stand about 280 ps after its clock pin at SS, more
 # than the strip's own subtree below the column point, so whole delay stages go
 # between the column point and the strip head. The bank's own tree slows by a
@@ -862,7 +866,12 @@ proc balance_columns {clock banks chains pairs insertion} {
     for {set round 0} {$round < 8} {incr round} {
         set changed 0
         set latest_now [column_latest $offsets]
-        dict for {index latest} $latest_now {
+        set needs $latest_now
+        if {$clock in $::common_level_clocks} {
+            set bare [dict map {index head} $heads {expr {[llength [delay_chain [buffer_input $head] strip_delay]] == 0}}]
+            set needs [common_level_needs $clock $pairs $latest_now $bare]
+        }
+        dict for {index latest} $needs {
             set head [dict get $heads $index]
             set count [llength [delay_chain [buffer_input $head] strip_delay]]
             set delay [dict get $stage_delays $index]
@@ -893,6 +902,11 @@ proc balance_columns {clock banks chains pairs insertion} {
             }
         }
         puts "flow: $clock strip stages set, bank offsets at SS [dict map {bank corners} $offsets {format %.1f [dict get $corners SS]}]"
+    }
+
+    # Level the columns with fine stages where the strip stages are too coarse
+    if {$clock in $::common_level_clocks} {
+        set offsets [level_columns $clock $banks $pairs $insertion $heads]
     }
 
     # Bring the earlier bank of each column to its registers the same way
@@ -943,6 +957,11 @@ proc balance_columns {clock banks chains pairs insertion} {
         }
     }
 
+    # Bring each bank nearer its registers with fine stages
+    if {$clock in $::common_level_clocks} {
+        set offsets [level_banks $clock $banks $chains $pairs $insertion $offsets]
+    }
+
     # Trim each bank's pin buffer by its size
     set best [dict create]
     foreach cell $trim_cells {
@@ -964,6 +983,76 @@ proc balance_columns {clock banks chains pairs insertion} {
     detailed_placement
 }
 
+# Input pin where a bank's chain leaves its drive buffer: the input of the
+# bank stage farthest from the pin buffer, or the pin buffer's own
+proc bank_start {pin_buffer} {
+    set stages [delay_chain [buffer_input $pin_buffer] bank_delay]
+    if {[llength $stages] == 0} {
+        return [buffer_input $pin_buffer]
+    }
+    return [buffer_input [lindex $stages end]]
+}
+
+# Set each bank's fine stages, single stage_cell buffers beside the first
+# stage of its chain (or its pin buffer), so that its registers meet the top
+# registers that face them within half a fine stage
+# A bank stage adds 20 to 80 ps, as the chain's end moves between its two
+# points, and the pin buffer's size moves a bank by about 20 ps, so banks
+# stood up to 30 ps off at SS and 41 ps at FF once the columns were levelled
+# (trial TC18x). A bank that stays late with no fine stage to take out loses
+# one bank stage and is brought up again by fine stages.
+proc level_banks {clock banks chains pairs insertion offsets} {
+    global stage_cell
+    set fine_delay 24.0
+    for {set round 0} {$round < 5} {incr round} {
+        set changes [dict create]
+        dict for {bank corners} $offsets {
+            set pin_buffer [lindex [dict get $chains $bank] end]
+            set start [bank_start $pin_buffer]
+            set fine [delay_chain $start bank_level]
+            set offset [dict get $corners SS]
+            if {abs($offset) <= 0.5 * $fine_delay} {
+                continue
+            }
+            if {$offset < 0} {
+                set steps [expr {max(1, int(round(-$offset / $fine_delay)))}]
+                lassign [instance_centre [$start getInst]] x y
+                for {set step 0} {$step < $steps} {incr step} {
+                    insert_clock_buffer [$start getNet] [list $start] $stage_cell [buffer_name $clock bank_level] $x $y
+                }
+                dict set changes $bank [list fine $steps $offset]
+            } elseif {[llength $fine] > 0} {
+                set steps [expr {min([llength $fine], max(1, int(round($offset / $fine_delay))))}]
+                for {set step 0} {$step < $steps} {incr step} {
+                    remove_clock_buffer [lindex [delay_chain $start bank_level] 0]
+                }
+                dict set changes $bank [list fine -$steps $offset]
+            } elseif {[llength [delay_chain [buffer_input $pin_buffer] bank_delay]] > 0} {
+                change_delay_chain $clock [buffer_input $pin_buffer] bank_delay -1
+                dict set changes $bank [list stage -1 $offset]
+            }
+        }
+        if {[dict size $changes] == 0} {
+            break
+        }
+        set offsets [measure_offsets $clock $banks $pairs $insertion]
+        set observed {}
+        dict for {bank change} $changes {
+            lassign $change kind steps previous
+            if {$kind eq "fine"} {
+                lappend observed [expr {([dict get $offsets $bank SS] - $previous) / $steps}]
+            }
+        }
+        if {[llength $observed] > 0 && [mean $observed] > 5.0} {
+            set fine_delay [mean $observed]
+        }
+        puts [format "flow: %s bank fine stages set (%s), bank offsets at SS %s" $clock \
+            [dict map {bank change} $changes {lrange $change 0 1}] \
+            [dict map {bank corners} $offsets {format %.1f [dict get $corners SS]}]]
+    }
+    return $offsets
+}
+
 # Legalize, estimate and time, then give each bank's offset from its registers
 # On the global routes the changed nets are routed again first, and the
 # router is left ready for the next change.
@@ -979,6 +1068,119 @@ proc measure_offsets {clock banks pairs insertion} {
     }
     sta::worst_slack_cmd max
     return [bank_offsets $clock $banks $pairs $insertion]
+}
+
+# Delay that each column's strip registers need to reach one level for all
+# columns: {column ps}
+# Paths between columns (the insert credits, the merge) see the difference of
+# their columns' levels, and a level set by each column's own later bank left
+# the columns 40 to 80 ps apart at SS (trials TC14x and TC16x). The level is
+# the latest at which any column's later bank meets its registers, or at
+# which a column without strip stages already stands. Strip stages do not move
+# a bank's pin, so the level stays put while they are set.
+proc common_level_needs {clock pairs latest bare} {
+    set means [facing_means $clock $pairs]
+    set candidates {}
+    dict for {index value} $latest {
+        lappend candidates [expr {[dict get $means $index] + $value}]
+        if {[dict get $bare $index]} {
+            lappend candidates [dict get $means $index]
+        }
+    }
+    set level [tcl::mathfunc::max {*}$candidates]
+    set needs [dict map {index value} $latest {expr {$level - [dict get $means $index]}}]
+    puts [format "flow: %s common level %.1f ps at SS, facing registers at %s ps" $clock $level \
+        [dict map {index value} $means {format %.1f $value}]]
+    return $needs
+}
+
+# Mean arrival at SS of the top registers that face each column's banks:
+# {column ps}
+proc facing_means {clock pairs} {
+    global layout
+    set column_of [dict create]
+    set index 0
+    foreach column [dict get $layout columns] {
+        dict set column_of [dict get $column south] $index
+        dict set column_of [dict get $column north] $index
+        incr index
+    }
+    set arrivals [dict create]
+    set seen [dict create]
+    foreach pair $pairs {
+        lassign $pair bank pin top_pin
+        set name [get_full_name $top_pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        dict lappend arrivals [dict get $column_of $bank] [dict get [pin_arrival $top_pin $clock] SS]
+    }
+    return [dict map {index values} $arrivals {mean $values}]
+}
+
+# Input pin where a column's strip path leaves its column point: the input of
+# the strip stage farthest from the head, or the head's own
+proc strip_start {head} {
+    set stages [delay_chain [buffer_input $head] strip_delay]
+    if {[llength $stages] == 0} {
+        return [buffer_input $head]
+    }
+    return [buffer_input [lindex $stages end]]
+}
+
+# Bring the columns' registers to one level with fine stages
+# A strip stage adds 20 to 80 ps, as the chain's end moves between its two
+# points, so the strip stages alone left the columns up to 44 ps apart around
+# the common level (trial TC17x). Fine stages are single stage_cell buffers
+# beside the first strip stage (or the head), where they drive no long wire:
+# beside the column point, one took the first stage's 60 um of wire from the
+# trunk cell and added 33 ps (trial TC18x). Neither the banks' chains nor the
+# strip stages' layout see them. Each column takes
+# the count that brings it nearest the latest column without fine stages of
+# its own.
+proc level_columns {clock banks pairs insertion heads} {
+    global stage_cell
+    set fine_delay 24.0
+    set offsets [measure_offsets $clock $banks $pairs $insertion]
+    for {set round 0} {$round < 4} {incr round} {
+        set means [facing_means $clock $pairs]
+        set counts [dict map {index head} $heads {llength [delay_chain [strip_start $head] column_level]}]
+        set bases [dict map {index mean} $means {expr {$mean - [dict get $counts $index] * $fine_delay}}]
+        set level [tcl::mathfunc::max {*}[dict values $bases]]
+        set changes [dict create]
+        dict for {index head} $heads {
+            set wanted [expr {int(round(($level - [dict get $bases $index]) / $fine_delay))}]
+            set steps [expr {$wanted - [dict get $counts $index]}]
+            set start [strip_start $head]
+            lassign [instance_centre [$start getInst]] x y
+            for {set step 0} {$step < $steps} {incr step} {
+                insert_clock_buffer [$start getNet] [list $start] $stage_cell [buffer_name $clock column_level] $x $y
+            }
+            for {set step 0} {$step < -$steps} {incr step} {
+                remove_clock_buffer [lindex [delay_chain $start column_level] 0]
+            }
+            if {$steps != 0} {
+                dict set changes $index $steps
+            }
+        }
+        puts [format "flow: %s columns at %s ps at SS, level %.1f ps, fine stages changed by %s" $clock \
+            [dict map {index mean} $means {format %.1f $mean}] $level $changes]
+        if {[dict size $changes] == 0} {
+            break
+        }
+        set offsets [measure_offsets $clock $banks $pairs $insertion]
+        set after [facing_means $clock $pairs]
+        set observed {}
+        dict for {index steps} $changes {
+            lappend observed [expr {([dict get $after $index] - [dict get $means $index]) / $steps}]
+        }
+        set observed [mean $observed]
+        if {$observed > 5.0} {
+            set fine_delay $observed
+        }
+    }
+    return $offsets
 }
 
 # Offset at SS of each column's later bank: {column ps}
@@ -1025,6 +1227,10 @@ proc change_delay_chain {clock iterm kind steps} {
         return
     }
     set first_driver [[[buffer_input [lindex $stages 0]] getNet] getFirstOutput]
+    while {[string match *_column_level* [[$first_driver getInst] getName]]
+            || [string match *_bank_level* [[$first_driver getInst] getName]]} {
+        set first_driver [[[buffer_input [$first_driver getInst]] getNet] getFirstOutput]
+    }
     lassign [instance_centre [$first_driver getInst]] start_x start_y
     lassign [dict get $layout core] core_low core_high
     set span [dict get $strip_stage_span $clock]

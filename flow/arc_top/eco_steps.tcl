@@ -190,7 +190,8 @@ proc chain_steps {offset add_delay end_delay count} {
 # Set each column's strip stages, then each bank's own stages, on the
 # extracted wires, then size each bank's pin buffer
 # As in balance_columns (flow/arc_top/cts_steps.tcl), a column's strip stages
-# meet its later bank, and each bank's own stages bring it to its registers.
+# meet the common level of the columns, and each bank's own stages bring it to
+# its registers.
 # A change is made whenever it leaves the offset smaller (chain_steps).
 # A new stage's delay is learned from each addition, starting from 25 ps, a
 # BUFx12f stage with little wire; a stage is taken out only one at a time,
@@ -211,7 +212,12 @@ proc balance_extracted_columns {clock banks chains pairs insertion} {
     for {set round 0} {$round < 4} {incr round} {
         set changed [dict create]
         set latest_now [column_latest $offsets]
-        dict for {index latest} $latest_now {
+        set needs $latest_now
+        if {$clock in $::common_level_clocks} {
+            set bare [dict map {index head} $heads {expr {[llength [delay_chain [buffer_input $head] strip_delay]] == 0}}]
+            set needs [common_level_needs $clock $pairs $latest_now $bare]
+        }
+        dict for {index latest} $needs {
             set pin [buffer_input [dict get $heads $index]]
             set count [llength [delay_chain $pin strip_delay]]
             set steps [chain_steps $latest [dict get $add_delays $index] [end_stage_delay $clock $pin strip_delay] $count]

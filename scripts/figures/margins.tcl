@@ -45,6 +45,20 @@ if {$::env(FIGURES_STEP) eq "time"} {
 # Endpoints whose setup slack after extraction is below this are near-critical
 set window_ps 100
 
+# Name of an endpoint among an earlier stage's endpoints, or {}
+# The top's tree copies a clock gate for each far group of its registers and
+# names the copy after the gate with _copyN, so before the tree the copy's
+# enable is the gate's own.
+proc earlier_name {endpoint known} {
+    if {[dict exists $known $endpoint]} {
+        return $endpoint
+    }
+    if {[regexp {^(.*)_copy[0-9]+(/[^/]+)$} $endpoint -> gate pin] && [dict exists $known $gate$pin]} {
+        return $gate$pin
+    }
+    return {}
+}
+
 # Record the clock arrivals of each near-critical endpoint's worst path
 # They are read from the path report: the launch is the clock network delay
 # to the register that starts the path, or for a port to the register that
@@ -66,12 +80,21 @@ if {$::env(FIGURES_STEP) eq "skew"} {
         figure_fail "no endpoint has less than $window_ps ps of setup slack at final"
     }
     load_stage $stage SS
-    set rows {}
+    set known [dict create]
     foreach pin [sta::endpoints] {
-        set name [get_full_name $pin]
-        if {![dict exists $near $name]} {
+        dict set known [get_full_name $pin] $pin
+    }
+    set rows {}
+    set copies 0
+    foreach name [dict keys $near] {
+        set found [earlier_name $name $known]
+        if {$found eq {}} {
             continue
         }
+        if {$found ne $name} {
+            incr copies
+        }
+        set pin [dict get $known $found]
         sta::redirect_string_begin
         report_checks -to [list $pin] -path_delay max -format full -digits 2
         set report [sta::redirect_string_end]
@@ -86,7 +109,7 @@ if {$::env(FIGURES_STEP) eq "skew"} {
         figure_fail "[dict size $near] near-critical endpoints at final, [llength $rows] found at $stage"
     }
     write_table margins_skew_$stage.csv {endpoint slack_ps launch_clock_ps capture_clock_ps} $rows
-    progress "$stage: clock arrivals of [llength $rows] endpoints under $window_ps ps at final"
+    progress "$stage: clock arrivals of [llength $rows] endpoints under $window_ps ps at final, $copies of them read at the gate that a clock-gate copy was made from"
     exit
 }
 
@@ -238,15 +261,16 @@ foreach endpoint $listed {
     set hidden {}
     foreach stage {place cts grt} {
         set margin [stage_margin $stage setup]
-        if {![dict exists $setup $stage $endpoint]} {
+        set found [earlier_name $endpoint [dict get $setup $stage]]
+        if {$found eq {}} {
             lappend row {} {}
             if {$stage ne "grt"} {
                 lappend hidden "not timed at $stage"
             }
             continue
         }
-        set less_margin [expr {[dict get $setup $stage $endpoint] - $margin}]
-        lappend row [format %.1f [dict get $setup $stage $endpoint]] [format %.1f $less_margin]
+        set less_margin [expr {[dict get $setup $stage $found] - $margin}]
+        lappend row [format %.1f [dict get $setup $stage $found]] [format %.1f $less_margin]
         if {$stage ne "grt" && $less_margin > 0} {
             lappend hidden "positive at $stage"
         }
