@@ -225,9 +225,11 @@ module arc_ring_node
   // Check that the word changes only at a capture
   // The ring side loads it into the frame after the acknowledge has crossed,
   // with no relation to clk, so a change at any other edge reaches the frame.
-  // The check waits for the end of the first ring reset, because a netlist
-  // simulation starts the clock gate's latch at a random state.
-  holding_stable: assert property (@(posedge clk) disable iff (!ring_rst_n) $changed(holding) |-> $past(capture))
+  // The check waits until the node has left its ring reset and its settle
+  // count has run out, because a netlist simulation starts the clock gate's
+  // latch at a random state.
+  holding_stable: assert property (@(posedge clk) disable iff (!ring_rst_n || settle_count != 2'd0)
+    $changed(holding) |-> $past(capture))
     else $error("ring node: holding word changed without a capture");
 
   // Count events
