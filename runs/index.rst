@@ -1320,6 +1320,94 @@ at FF.
      - 44,422 (global route)
      - not read
      - `Twelfth pass: a new machine, the trunk's width and the core reset register`_
+   * - B16, C22, G30, R19
+     - arc_bank
+     - ``make bank-views`` on ``9705306`` (RTL of ``2bf9833``) on a new machine: placement, tree, global route and detailed route with no marker
+     - +13.8 (extracted; +22.1 at global route)
+     - 0
+     - -10.3 (FF, extracted)
+     - 0
+     - 0
+     - 27,000 (placement)
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - E51, E52
+     - arc_bank
+     - the ECO's clock pass (6 cells) and timing pass (68 splits, 181 hold cells); hold on the routed splits' extraction -156.4 ps at FF
+     - +14.0
+     - 0.0
+     - -156.4 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - E53, F10
+     - arc_bank
+     - the slew pass (three rounds, 136 cells, one DRT-1231 recovered) and the finish; sign-off S12 fails on 84 slow pins and one over capacitance
+     - +14.0
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 31,726
+     - 5,787.9 (sign-off S12)
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - T12
+     - arc_top
+     - ``make top-place`` on ``395f948``: placement against B16's early views with the margin of 115 ps
+     - +109.6
+     - 0
+     - not read
+     - 0
+     - not routed
+     - 39,865
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - TC16x, TG23x, TR14x
+     - arc_top
+     - trial tree, global route and detailed route on R19's views with the steps of ``0de72c7`` (columns balanced each to its own banks); TR14x no marker, its extraction reads -148.2 ps before any ECO
+     - -75.0 (global route; +21.1 after the tree)
+     - -17,503.8 (global route)
+     - -28.0 (FF, global route)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - TC17x, TC18x, TC19x
+     - arc_top
+     - trial trees toward one level for the columns: strip stages alone (no change), fine stages beside the column point (33 ps each), beside the banks' drive buffers (68 ps each); stopped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - TC20x, TG25x
+     - arc_top
+     - trial tree and global route with the columns at one level and fine stages beside each chain's start (``dcd09f0``)
+     - -36.3 (global route; +15.5 after the tree)
+     - -1,332.4 (global route)
+     - -24.7 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - TC21, TG26
+     - arc_top
+     - ``make top-finish`` on ``395f948`` with F10's views: tree and global route
+     - -85.1 (global route; -16.6 after the tree)
+     - -732.9 (global route)
+     - -15.2 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1372,3 +1460,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: eleventh_pass.rst
 
 .. include:: twelfth_pass.rst
+
+.. include:: thirteenth_pass.rst

@@ -405,3 +405,33 @@ trunk's wires: its non-default rule doubles the width on M6 and M7
 multiple of the minimum width there. The rule needs an odd multiple; it was not
 changed in this pass. The M6 spacing pair is the same trunk net against a signal
 wire. The figures of ST3 are the top's rows of ``runs/signoff.csv``.
+
+S12, bank, run F10
+~~~~~~~~~~~~~~~~~~
+
+S12 ran ``make signoff-bank SIGNOFF_JOBS=6`` on the bank of run F10 (thirteenth
+pass: the RTL with the ring node's holding word mended, ``244b03c``, through
+``make`` on a new machine), about 17 minutes, and ended::
+
+    FAIL  electrical   7 of 19 items passed, 213 s
+    FAIL  gatesim      0 of 24 items passed, 751 s
+    SIGNOFF FAIL arc_bank (not signed off): 27 passed; failed: gatesim, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its misses::
+
+    fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: arc_ring_node.sv:229: Assertion failed in arc_tb.dut.u_ring_node.holding_stable: ring node: holding word changed without a capture
+    fail slew/func/SS: 84 pins over; worst u_fence.fence_psn[2534]$_DFF_P_/SI 0.6799 ns (at most 0.25), hold8381/Y 0.631 ns (at most 0.25)
+    fail capacitance/func/SS: 1 pins over; worst hold8381/Y 32.31 fF (at most 23.04)
+    fail slew/func/TT: 82 pins over; worst clkbuf_1_0__f_u_fence.g_row[76].u_gate.gated_clk/A 0.5388 ns (at most 0.25), clkbuf_part_310/A 0.5367 ns (at most 0.25)
+
+The gate-level runs failed on the new assertion in the top's RTL ring node,
+which the bank's bench simulates around the bank's netlist: from random starts
+the clock gate's latch is random at the first edges. The assertion now waits
+for the node's ring reset and settle count (*Run records*, thirteenth pass).
+The slow pins are mostly clock-buffer inputs below the fence rows' gates,
+whose nets the routed ECO rerouted; they stand in ``signoff/pending`` with
+S12's figures. Setup +14.0 ps and hold +5.1 ps, 62.4 mW, 391,422 um of wire and
+5,787.9 um2 of cells on a die of 18,095 um2 are the bank's rows of
+``runs/signoff.csv``. LVS, DRC, the clocks, IR drop, mutants and coverage
+passed. S11 signed off F9 of the RTL before the mend, so the bank of the
+current RTL is not signed off.

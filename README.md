@@ -8,11 +8,14 @@ requests by source to eight identical bank partitions (`arc_bank`, hardened) and
 merges their answers. Each bank holds four 256x64 result memories, four 256x34 tag
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
-for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank is signed off
-(SIGNOFF PASS: sign-off S11 on run F9, made on this machine; S10 had signed off
-run F8 of an earlier machine). The top is not: it has been finished on
-its new merge (run TF4, setup -12.0 ps at SS), and its sign-off ST3 ended FAIL
-(see below), so the design as a whole is not signed off.
+for 1.0 GHz in the ASAP7 kit and one request per cycle. Neither level of the
+current RTL is signed off. The bank of run F10 (commit `2bf9833`'s RTL, which
+mended the ring node's holding word) meets setup and hold, but its sign-off S12
+failed on 84 slow pins and one over capacitance, clock nets that the routed ECO
+rerouted; S11 had signed off run F9 of the RTL before the mend. The top of this
+RTL has run through `make` to its global route (TG26, setup -85.1 ps at SS); its
+last finished run, TF4 of the earlier RTL, failed its sign-off ST3. The design
+as a whole is not signed off.
 
 <img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F8">
 
@@ -22,11 +25,37 @@ the core.
 
 ## Status
 
-The RTL is frozen at commit `f351207`. It restructured the top's answer merge in
-two stages after the third pass's sign-off ST2 showed single-cycle paths between
-columns across the whole strip (`runs/merge_change.rst`). Later RTL changes need a
-reason from a report, a review or a failing test, and each one is recorded in
-`runs/`. The bank is signed off; the top and so the design are not.
+The RTL was frozen at commit `f351207`, which restructured the top's answer merge
+in two stages (`runs/merge_change.rst`). One change has followed, for a failing
+check: commit `2bf9833` stops the ring node's holding register from being
+rewritten during a core reset, when a counter read in flight could load it into
+its frame; an assertion in the node and the bench's `test=core_reset` cover it
+(`runs/thirteenth_pass.rst`). Later RTL changes need a reason from a report, a
+review or a failing test, and each one is recorded in `runs/`. Neither level of
+this RTL is signed off.
+
+* In the thirteenth pass (`runs/thirteenth_pass.rst`) the machine was new and
+  `build/` empty, and the RTL changed, so both levels ran from synthesis. The
+  bank came out as F10 through `make`: setup +14.0 ps and hold +5.1 ps, scan
+  flush, reset simulation and margin check passing, but sign-off S12 failed on
+  slew and capacitance. The routed ECO's timing pass rerouted clock nets below
+  the fence rows' clock gates that it had not changed (one from 139 um to
+  368 um of wire), and its slew pass mends signal nets only; S12's gate-level
+  runs also failed on the new assertion's start-up, which is mended. For the
+  top, trials on views of the bank's routed database showed that each column
+  had been balanced only to its own banks, which left the columns 44 ps apart
+  after the tree and 86 ps apart on the global routes (TG23x: -75.0 ps of setup,
+  TNS -17,504 ps, mostly input ports into the early columns). The tree now
+  brings every column to one level and each bank to its registers with fine
+  stages (`dcd09f0`): trial TG25x read -36.3 ps (TNS -1,332 ps) on the same
+  placement and views. The top's stage margins were derived from its own
+  routed run for the first time (trial route TR14x before any ECO: 115, 55 and
+  35 ps), and its margin check failed there on all 88 failing endpoints against
+  the old margins of 50, 30 and 20 ps. Through `make` on F10's views with the
+  new margins, placement T12 read +109.6 ps, the tree TC21 -16.6 ps and the
+  global route TG26 -85.1 ps (TNS -733 ps) at SS, one path to bank 5 over two
+  long repeater hops, with no overflow; its detailed route was running when the
+  pass landed.
 
 * In the twelfth pass the bank ran again from synthesis on a new machine and
   came out as F9 (setup +38.0 ps, hold +5.0 ps), signed off by S11 with SIGNOFF
@@ -119,36 +148,41 @@ reason from a report, a review or a failing test, and each one is recorded in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +38.0 ps setup at SS after extraction (F8: +41.3 ps) | run F9, sign-off S11 (run F8, sign-off S10) |
-| Core clock, top | 1.0 GHz at SS | -231.8 ps at SS on the superseded merge, open; on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +10.9 ps (SS), +5.0 ps (FF) on F9 (F8: +19.3 and +4.9 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F9 and F8, sign-offs S11 and S10; sign-off ST2; runs TE9, TF4, sign-off ST3 |
+| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +14.0 ps setup at SS after extraction on the current RTL (F9 of the earlier RTL: +38.0 ps) | run F10, sign-off S12 (run F9, sign-off S11) |
+| Core clock, top | 1.0 GHz at SS | on the current RTL through `make`: +109.6 ps at placement (margin 115 ps), -16.6 ps after the tree, -85.1 ps at global route (TNS -732.9 ps), open; trial TG25x -36.3 ps at global route; on the earlier RTL -231.8 ps at SS on the superseded merge, and on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | runs T12, TC21, TG26, trial TG25x; run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
+| Hold | no miss at SS or FF | bank +23.9 ps (SS), +5.1 ps (FF) on F10 (F9: +10.9 and +5.0 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F10 and F9, sign-offs S12 and S11; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | New atomics per bank | depth/64 with a 64-cycle round trip: 0.50 a cycle at the depth of 32 | 0.4174 a cycle, missed: an in-flight entry serves one atomic every 75 cycles at best, so a depth of 32 gives at most 0.43 (in `signoff/pending`) | `make bank-rate` (bench run `test=bank_rate`) on `244b03c` |
-| Cells | about 24,000 a bank, 207,000 in all | 23,358 a bank and 30,650 top synthesized (217,514); 29,996 a bank finished, 42,519 top placed | runs F7, TS1, TM1 |
+| Cells | about 24,000 a bank, 207,000 in all | 23,645 a bank synthesized and 31,726 finished (F10, current RTL); earlier RTL: 23,358 a bank and 30,650 top synthesized (217,514), 42,519 top placed | sign-off S12, runs F10, TS1, TM1 |
 | SRAM macros | 72 | 72 | runs F7, TM1 |
-| SLVT share | at most 32% | bank 0.28% on F9 (0.30% on F8); top 4.45% of its own cells (superseded) | `make figures` on F9, F8 and TF3 |
-| Bank utilization | 54% at start | 59.9% (cells and macros over core), 47.9% (cells over rows), on F9 as on F8 | `make figures` on F9 and F8 |
+| SLVT share | at most 32% | bank 0.49% on F10 (0.28% on F9); top 4.45% of its own cells (superseded) | `make figures` on F10, F9 and TF3 |
+| Bank utilization | 54% at start | 61.7% (cells and macros over core), 50.3% (cells over rows) on F10 (F9: 59.9% and 47.9%) | `make figures` on F10 and F9 |
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 565.488 x 356.400 um (1:1.587, 201,540 um2); bank 130.464 x 140.400 um (18,317 um2) | runs F8, TM1, sign-off S10 |
 | Channels | at most 12 um | 11.664 um and 10.8 um | run TM1 |
 | Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG20, TG8 |
 | LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR12 ended with no router marker, and ST3 on TF4 found no short or open but 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires, open | sign-off S10, ST2, ST3; run TR12 |
 | Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree 5,115 of 17,808 pair checks at SS and FF over the limit on the global routes, and 4,035 on the extracted wires after the ECO's column balance (9,904 before it), open | `make flat-timing` on F5 and TF3; runs TG20, TE8 |
-| Clock slew at registers | at most 60 ps at TT | bank passes; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S10, ST3, ST2 |
-| Port-register skew | at most 50 ps | bank passes; top passes on TF4 (67.2 ps on the superseded top) | sign-off S10, ST3, ST2 |
-| Insertion at the bank's port registers | reported at SS and FF | 325.0 to 366.4 ps at SS, 195.6 to 236.3 ps at FF on F9 (F8: 321.0 to 365.1 and 193.3 to 237.0 ps) | `make figures` on F9 and F8 |
-| Slew, signal pins | at most 250 ps | bank passes; top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S10, ST3, ST2 |
-| Static IR drop | 1.0% bank, 1.5% top | bank passes; top passes on TF4 | sign-off S10, ST3 |
+| Clock slew at registers | at most 60 ps at TT | bank passes on F10; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S12, ST3, ST2 |
+| Port-register skew | at most 50 ps | bank passes on F10; top passes on TF4 (67.2 ps on the superseded top) | sign-off S12, ST3, ST2 |
+| Insertion at the bank's port registers | reported at SS and FF | 305.6 to 396.8 ps at SS, 183.9 to 267.7 ps at FF on F10 (F9: 325.0 to 366.4 and 195.6 to 236.3 ps) | `make figures` on F10 and F9 |
+| Slew, signal pins | at most 250 ps | bank 84 pins over at SS on F10, the worst 679.9 ps, and one pin over the capacitance limit, open (F9 passed); top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S12, S11, ST3, ST2 |
+| Static IR drop | 1.0% bank, 1.5% top | bank passes on F10; top passes on TF4 | sign-off S12, ST3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
-| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F9: medians -5.7% (M6) to +2.3%, 95th percentiles 31.1% to 60.4% (on F8: -5.1% to +2.2%, 31.5% to 57.8%), open | `make figures` on F9 and F8 |
-| Margin check | no late surprise after extraction | bank passes (no endpoint fails at F9, nor at F8); top fails on the superseded top (51 of 901), open | `make figures` on F8, TF3 |
-| Scan shift flush | every bit through every chain of the final netlists | bank passes on F9 and F8 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
-| Reset | no control output or valid bit unknown after reset | bank passes; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S11 on F9, S10 on F8); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
+| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F10: medians -11.2% (M6) to +0.2%, 95th percentiles 27.7% to 54.6% (on F9: -5.7% to +2.3%, 31.1% to 60.4%), open | `make figures` on F10 and F9 |
+| Margin check | no late surprise after extraction | bank passes on F10 (derived margins 85, 85 and 15 ps against the table's 90, 35 and 20 ps); top: margins derived from its own routed run for the first time (115, 55 and 35 ps), where the check failed on all 88 failing endpoints against the old margins; not yet run on a finished top with the new margins, open | `make figures` on F10; `make figures-margins` on T12, TC16x, TG23x, TR14x |
+| Scan shift flush | every bit through every chain of the final netlists | bank passes on F10 and F9 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
+| Reset | no control output or valid bit unknown after reset | bank passes on F10; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
+| Sign-off | SIGNOFF PASS | bank FAIL on the current RTL (S12 on F10: slew and capacitance, and the gate-level runs on the assertion's start-up, since mended), open; SIGNOFF PASS on the earlier RTL (S11 on F9); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
 
-The bank's timing, sign-off and scan figures come from run F9 (flow of `2be41c7`,
-twelfth pass) and its sign-off S11 where the table names them; the others from
+The bank's figures on the current RTL come from run F10 (RTL of `2bf9833`, flow of
+`9705306`, thirteenth pass), its sign-off S12 and `make figures-bank` on it; the
+top's on the current RTL from T12, TC21 and TG26 (flow of `395f948`) through
+`make` on F10's views, and from the trials TC16x to TC20x, TG23x, TG25x and TR14x
+on views of F10's routed database R19 (flow of `0de72c7` and `dcd09f0`). The
+bank's figures of the earlier RTL come from run F9 (flow of `2be41c7`, twelfth
+pass) and its sign-off S11 where the table names them; the others from
 run F8 (flow of `cd67629`, routed ECO script of
 `f6e308c`, figures read at `6c224e4`) and its sign-off S10; `make` gave the same
 database on the flow of `2f222b2` (G28 to E44) and on that of `68ed45a` (E45
@@ -157,14 +191,14 @@ TC12, TG20 and TR12 (flow of `e68d8d8`) and TE7 to TF4 (flow of `6422dd7`)
 through `make` on F8's views, and from
 the trials TG15x and TR11x of the ninth and tenth passes; none is a signed-off
 figure. The run records are in `runs/` (`runs/index.rst`, this pass in
-`runs/eleventh_pass.rst`), the open items of sign-off in `signoff/pending`, and the
+`runs/thirteenth_pass.rst`), the open items of sign-off in `signoff/pending`, and the
 figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
 
 Closed: the specification and interface documents with the two-stage merge and its
 review (MR-1 to MR-5 in the design review table), the two Murphi models, the RTL of
-both levels (frozen), the testbench and its reference model (every bench run passes
+both levels, the testbench and its reference model (every bench run passes
 at both levels, 100% coverage, 30 of 30 mutants killed at each level), the
 constraints of both modes, the bank's outline for a top of 1:1.6 with its check,
 the bank's grid within its 1.0% share, the bank's clock slew and port-register
@@ -176,10 +210,27 @@ side by side and 1,305 s in all, with the bank's routed ECO and a trial of the
 top's tree running beside them; later commits change only the run records, the
 flow guide, the pending rows and the README).
 
-Closed, at the bank: SIGNOFF PASS (S11 on F9 of this machine, S10 on F8 of the
-seventh pass's), with its scan flush, reset
-simulation, SLVT share, utilization, clock figures and margin check passing. Its RC
-correlation is open with the flow's (below).
+At the bank, on the current RTL (F10): setup, hold, LVS, DRC, IR drop, the clock
+figures, the scan flush, the reset simulation, the SLVT share, utilization and the
+margin check pass; sign-off S12 fails on 84 slow pins and one pin over
+capacitance (in `signoff/pending`), clock nets below the fence rows' gates that
+the routed ECO's timing pass rerouted although it had not changed them. The
+ECO needs to keep such nets' routes or mend their slew, and the bank then needs
+its ECO, finish and sign-off again. The derivation on F10 asks for 85 ps after
+the tree, against the table's 35 ps; the bank's margins were not changed. The
+earlier RTL's bank was signed off (S11 on F9, S10 on F8). Its RC correlation is
+open with the flow's (below).
+
+Open, at the top of the current RTL: its detailed route TR15 through `make` was
+running when the thirteenth pass landed, and the ECO, finish, sign-off and the
+margin check on a finished top with the new margins have not run. At global
+route TG26 reads -85.1 ps at SS on one path to bank 5 over two long repeater
+hops; the trial TG25x on views of the routed bank read -36.3 ps. With the
+columns at one level, the balance on the global routes raised every column by
+about 120 ps (TG25x), which costs the port paths the derate on that insertion.
+The rest of this section describes the top of the earlier RTL.
+
+Open, at the top: setup and slew (in `signoff/pending` with ST3's figures), the
 
 Open, at the top: setup and slew (in `signoff/pending` with ST3's figures), the
 clock trunk's width and spacing markers (ST3 fails on them; since `5f2d4f6` the
@@ -188,9 +239,7 @@ run only in the trial route TR13x of the twelfth pass, with no router marker,
 not through sign-off), the core
 reset register's paths (since `73465f4` the register hangs on its column's gate
 tree, which took it out of the worst paths at the tree and global route of trial
-TC14x and TG22x, not yet through `make` or sign-off), the skew between column 1
-and the other columns on that trial (60 to 80 ps at SS, -52.1 ps of setup at
-global route), the boundary skew of DR-8,
+TC14x and TG22x, not yet through sign-off), the boundary skew of DR-8,
 and the scan flush, reset simulation and flat timing on the finished top TF4,
 which have not run. On the new RTL the tree
 from the floorplan, the global route without overflow and the detailed route with
@@ -264,16 +313,37 @@ Known weaknesses:
 * The detailed router cleared the markers at bank 5's east edge only in the last
   of TR12's 40 iterations, with the widened guides; a later route may still end
   on them.
-* On the twelfth pass's machine the bank's routed ECO stops twice on `DRT-1231`
-  (as on the sixth pass's machine) and its third route in the same session holds
-  683 markers that do not stand in the written database; the route check, which
-  runs the router's checker once per marker, took 87 minutes to show that.
-* The top's tree clocks each column to meet its later bank. On the trial tree of
-  the twelfth pass, banks 1 and 5 read their clock pins 70 to 80 ps later than
-  the others on the global routes, so column 1 stands that much later than its
-  neighbours and paths between columns miss setup (-52.1 ps at SS on TG22x).
-  Their chains end 86 um east of their pins, where the alternating delay stages
-  leave them; that this causes the lateness was not measured.
+* The bank's routed ECO can stop on `DRT-1231` and recover (once in this pass,
+  twice in the twelfth), and its routes can hold router markers that do not stand
+  in the written database; the route check now reads them in windows of 40 um
+  (13 markers in about 15 s), but markers spread over the block still cost about
+  7.6 s a window.
+* The routed ECO's incremental route can take up clock nets that it did not
+  change and lengthen them (139 um to 368 um on one fence gate's net in E52),
+  and its slew pass mends signal nets only (`signoff/pending`).
+* The top's delay stages alternate between two points 60 um apart, so a strip or
+  bank stage adds 20 to 80 ps depending on where the chain ends; the fine stages
+  beside each chain's start (about 25 ps each) take up the rest. The ECO's column
+  balance on the extracted wires changes only strip and bank stages, not the fine
+  ones.
+* On the global routes the banks' clock pins read about 150 ps later than on the
+  placement estimates (trial TG25x), and the tree's balance there raises every
+  column to meet them; why the chains' global routes are that much slower was
+  not traced.
+* A stage's stamp hashes the margin rows of its level even where the stage does
+  not read them, so a new margin also reruns synthesis, the floorplan and the
+  grid (with the same results).
+* The top's margins come from a trial route before any ECO, on the tree steps
+  before the columns were levelled; the ECO's repairs would shorten the shifts.
+* `make bank-rate` has each source keep one atomic in flight, so the in-flight
+  table never fills there; it measures the rate with the round trip stated, not
+  the table's own limit. Its figure moves by 0.005 with the start offsets.
+* The four-state reset simulation takes the kit's SRAM models with their timing
+  blocks stripped but keeps their write, which ORs new data into the old word;
+  the reset checks read control outputs and valid bits only, not the memories'
+  data.
+* The holding word's assertion runs only in RTL simulation (synthesis drops it),
+  and only once the node has left its ring reset.
 
 ## Tools
 
@@ -315,6 +385,7 @@ Other targets:
 | `make scan-flush LEVEL=...` | the scan shift flush of a final netlist (`make scan-flush-fault` breaks a link) |
 | `make reset-sim LEVEL=...` | the four-state reset simulation (`make reset-sim-fault` breaks a reset) |
 | `make figures LEVEL=...` | SLVT share, utilization, clock figures, RC correlation and stage margins |
+| `make bank-rate` | the bench's `test=bank_rate`: new atomics a cycle in one bank against depth/64 (`RATE_TARGET`) |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat in `sta` |
 | `make bump-plan` | the top's bump plan, `signoff/arc_top.bumps.toml`, from its grid (`make bump-plan-check` compares) |
 | `make model` | both Murphi models (outside CI) |
