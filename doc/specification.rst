@@ -861,7 +861,10 @@ database because B9's routed ECO stopped on a pin without an access point. The 2
 input-port paths enter the placement figure as BH1 places them, with their buffers
 and hold cells, and every other endpoint as B9 places it. BH1 ran on B9's netlist
 and power grid, and only its input-port paths differ from B9 by construction. The
-top's margins come from the third pass (T10, TC5, TG8 and TF3).
+top's margins come from placement T12, the tree TC16x, the global route TG23x and the
+detailed route TR14x extracted with the kit's rules before any ECO (thirteenth pass).
+An enable of a clock-gate copy that the top's tree makes is read, before the tree,
+at the gate that it copies.
 
 .. list-table:: Setup margins and the shifts they come from (ps)
    :header-rows: 1
@@ -887,19 +890,19 @@ top's margins come from the third pass (T10, TC5, TG8 and TF3).
      - -6.1, +15.1
      - 20
    * - Top, placement
-     - 1,588
-     - +127.0, +535.4
-     - +26.0, +191.6
-     - 195
+     - 849
+     - +85.8, +395.6
+     - -25.1, +113.1
+     - 115
    * - Top, clock tree
-     - 1,588
-     - -1.1, +356.3
-     - +49.7, +179.3
-     - 180
+     - 849
+     - +10.6, +318.0
+     - -6.6, +54.2
+     - 55
    * - Top, global route
-     - 1,588
-     - -0.5, +72.8
-     - +5.6, +33.0
+     - 849
+     - +6.9, +188.0
+     - -21.0, +30.7
      - 35
 
 Without BH1's port paths, B9 gives a placement margin of 265 ps. What remains of the
@@ -914,22 +917,17 @@ the gated and the ungated branches: the placement stage times with ideal clocks,
 while the tree clocks the gated registers and the clock gates' own pins apart from
 the ungated ones, so the near-critical register paths lose a median of 90 ps from
 placement to the end, and the clock-gate enables 165 ps. At the top, the tree moves
-the worst paths' skew by a median of 127 ps and by up to 535 ps after placement, and
-by up to 356 ps after the tree is built. The top's tree, not its margins, is the open
-cause there.
-
-The flow does not yet repair the top to its figures. They time the one-cycle merge
-loop and the tree of the third pass, which the two-stage merge and the new top tree
-replace, and with ideal clocks a placement target of 195 ps would only grow the
-strip's cells. The top keeps the starting margins of 50, 30 and 20 ps until its next
-routed run gives figures of its own.
+the worst paths' skew by a median of 86 ps and by up to 396 ps after placement, and
+by up to 318 ps after the tree is built. The top's tree, not its margins, is the open
+cause there. TC16x balanced each column to its own banks only, which the tree steps
+have since replaced by one level for all columns, and TR14x had no ECO, whose repairs
+would shorten the shifts.
 
 The check passes at the bank, which has no endpoint that fails after extraction, in
-B9 (worst +45.7 ps) as in F5 (+3.2 ps). It fails at the top: of its 901 endpoints
-that fail after extraction, 51 pass at placement or after the tree with their margin,
-49 of them at placement with clock shifts of 60 to 535 ps. The top would need
-margins of 375 ps at placement and 225 ps after the tree for margins alone to pass
-the check. The derivation is repeated after every full run that changes the layer
+B9 (worst +45.7 ps) as in F5 (+3.2 ps), and in F10 (+14.0 ps). It fails at the top:
+on TR14x's extraction 88 endpoints fail, and with the starting margins all 88 pass at
+placement or after the tree. Read on the same databases with the margins above, 32
+still do, 22 at placement and 10 after the tree, where the clock part moves them. The derivation is repeated after every full run that changes the layer
 table, the tree or the repairs (*Flow guide*, section "Stage margins").
 
 Floorplan

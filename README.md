@@ -171,7 +171,7 @@ this RTL is signed off.
 | Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
 | RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F10: medians -11.2% (M6) to +0.2%, 95th percentiles 27.7% to 54.6% (on F9: -5.7% to +2.3%, 31.1% to 60.4%), open | `make figures` on F10 and F9 |
-| Margin check | no late surprise after extraction | bank passes on F10 (derived margins 85, 85 and 15 ps against the table's 90, 35 and 20 ps); top: margins derived from its own routed run for the first time (115, 55 and 35 ps), where the check failed on all 88 failing endpoints against the old margins; not yet run on a finished top with the new margins, open | `make figures` on F10; `make figures-margins` on T12, TC16x, TG23x, TR14x |
+| Margin check | no late surprise after extraction | bank passes on F10 (derived margins 85, 85 and 15 ps against the table's 90, 35 and 20 ps); top: margins derived from its own routed run for the first time (115, 55 and 35 ps); on that run's extraction 88 endpoints fail, all 88 hidden by the old margins and 32 still hidden by the new ones, where the tree moves their skew (in `signoff/pending`); not yet run on a finished top with the new margins, open | `make figures` on F10; `make figures-margins` on T12, TC16x, TG23x, TR14x |
 | Scan shift flush | every bit through every chain of the final netlists | bank passes on F10 and F9 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
 | Reset | no control output or valid bit unknown after reset | bank passes on F10; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
 | Sign-off | SIGNOFF PASS | bank FAIL on the current RTL (S12 on F10: slew and capacitance, and the gate-level runs on the assertion's start-up, since mended), open; SIGNOFF PASS on the earlier RTL (S11 on F9); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
