@@ -294,7 +294,13 @@ where the first run of the figures had stopped. Against the old table the check
 failed: TR14x's extraction reads -148.2 ps of setup at SS before any ECO, and
 all 88 failing endpoints showed positive slack less the margin at placement or
 after the tree. ``flow/tech/margins.csv`` now gives the top 115, 55 and 35 ps
-(``395f948``). TR14x is a trial route before the ECO, whose repairs would
+(``395f948``). The check step read again on the same databases with those margins
+still finds 32 of the 88 hidden, 22 at placement and 10 after the tree, whose
+clock part the margins do not cover::
+
+    margins: check: 88 endpoints fail at final, 32 of them showed positive slack less the margin at place or cts
+
+TR14x is a trial route before the ECO, whose repairs would
 shorten the shifts, and its tree is the old one; the check on a finished top
 with these margins has not run.
 
