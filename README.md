@@ -205,10 +205,10 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `73465f4` on the twelfth pass's machine, 1,299 s in the steps
-side by side and 1,305 s in all, with the bank's routed ECO and a trial of the
-top's tree running beside them; later commits change only the run records, the
-flow guide, the pending rows and the README).
+a clean clone at `f6d2bad` on the thirteenth pass's machine, 896 s in all, with the
+top's detailed route running beside them; later commits change only the
+specification's margin section, the run records, the pending rows and the
+README).
 
 At the bank, on the current RTL (F10): setup, hold, LVS, DRC, IR drop, the clock
 figures, the scan flush, the reset simulation, the SLVT share, utilization and the
