@@ -320,3 +320,20 @@ On F10's views and the new margins, eight threads:
   ``request_data[33]`` through two repeater hops of 245.0 and 165.8 ps on wires
   of 46 fF; the next worst are ``verdict_ready`` into the merge's buffers at
   -22.0 ps.
+
+CI: ``.ci/run`` on a clean clone of ``f6d2bad``, with an empty HOME, passed 8 of 8
+steps in 896 s, beside the top's detailed route. The later commits of this pass
+change only the specification's margin section, the run records, the pending rows
+and the README.
+
+Open after this pass
+~~~~~~~~~~~~~~~~~~~~
+
+* The bank's slew and capacitance at sign-off (S12): the routed ECO must keep, or
+  mend, the clock nets that its incremental route takes up; then the bank's ECO,
+  finish and sign-off run again.
+* The bank's tree margin: F10 asks for 85 ps against the table's 35 ps.
+* The top's detailed route TR15, its ECO, finish and sign-off, and the margin
+  check on a finished top with the new margins.
+* The level to which the global-route balance raises the columns (about 120 ps
+  more insertion in TG25x), and TG26's path to bank 5 over two long repeater hops.
