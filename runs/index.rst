@@ -1397,9 +1397,9 @@ at FF.
      - not read
      - not read
      - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
-   * - TC21, TG26
+   * - TC21, TG26, TR15
      - arc_top
-     - ``make top-finish`` on ``395f948`` with F10's views: tree and global route
+     - ``make top-finish`` on ``395f948`` with F10's views: tree, global route and detailed route with no marker; TR15's extraction reads -101.1 ps at SS and -52.7 ps of hold at FF before the ECO
      - -85.1 (global route; -16.6 after the tree)
      - -732.9 (global route)
      - -15.2 (FF, global route)

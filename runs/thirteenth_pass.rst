@@ -320,6 +320,18 @@ On F10's views and the new margins, eight threads:
   ``request_data[33]`` through two repeater hops of 245.0 and 165.8 ps on wires
   of 46 fF; the next worst are ``verdict_ready`` into the merge's buffers at
   -22.0 ps.
+* TR15, detailed route (2,277 s): no marker. The ECO's clock pass split one
+  clock leaf and added no cell (84 s). On the extracted wires before the
+  timing pass, setup reads -101.1 ps at SS and hold -54.6 ps at SS and -52.7 ps
+  at FF. The columns' facing registers stand at 654.8, 673.6, 682.8 and
+  626.0 ps at SS there (a spread of 56.8 ps, against 11.9 ps on TG26's global
+  routes), and the banks -35.4 to +20.3 ps off. Reading the extraction, sign-off's
+  timing tool reports wires of eight chain nets at the pins of the next-but-one
+  cell of their chain (``clkbuf_bank5_clk_pin not connected to net
+  clkbuf_clk_bank_level172_net``): a fine stage stands beside the cell that it
+  was placed for, and a stage added later in front of that cell takes its wire
+  back past it. The router reported no short there. The ECO's timing pass was
+  running when the pass landed.
 
 CI: ``.ci/run`` on a clean clone of ``f6d2bad``, with an empty HOME, passed 8 of 8
 steps in 896 s, beside the top's detailed route. The later commits of this pass
@@ -333,7 +345,9 @@ Open after this pass
   mend, the clock nets that its incremental route takes up; then the bank's ECO,
   finish and sign-off run again.
 * The bank's tree margin: F10 asks for 85 ps against the table's 35 ps.
-* The top's detailed route TR15, its ECO, finish and sign-off, and the margin
-  check on a finished top with the new margins.
+* The top's ECO, finish and sign-off after TR15, and the margin check on a
+  finished top with the new margins.
+* The columns part again on TR15's extracted wires (56.8 ps), and the fine
+  stages' places once a later stage goes in front of their cell.
 * The level to which the global-route balance raises the columns (about 120 ps
   more insertion in TG25x), and TG26's path to bank 5 over two long repeater hops.

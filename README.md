@@ -54,8 +54,10 @@ this RTL is signed off.
   the old margins of 50, 30 and 20 ps. Through `make` on F10's views with the
   new margins, placement T12 read +109.6 ps, the tree TC21 -16.6 ps and the
   global route TG26 -85.1 ps (TNS -733 ps) at SS, one path to bank 5 over two
-  long repeater hops, with no overflow; its detailed route was running when the
-  pass landed.
+  long repeater hops, with no overflow; its detailed route TR15 ended with no
+  marker, and on its extracted wires setup reads -101.1 ps at SS and hold
+  -52.7 ps at FF before the ECO, with the columns 56.8 ps apart again. The ECO's
+  timing pass was running when the pass landed.
 
 * In the twelfth pass the bank ran again from synthesis on a new machine and
   came out as F9 (setup +38.0 ps, hold +5.0 ps), signed off by S11 with SIGNOFF
@@ -149,7 +151,7 @@ this RTL is signed off.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +14.0 ps setup at SS after extraction on the current RTL (F9 of the earlier RTL: +38.0 ps) | run F10, sign-off S12 (run F9, sign-off S11) |
-| Core clock, top | 1.0 GHz at SS | on the current RTL through `make`: +109.6 ps at placement (margin 115 ps), -16.6 ps after the tree, -85.1 ps at global route (TNS -732.9 ps), open; trial TG25x -36.3 ps at global route; on the earlier RTL -231.8 ps at SS on the superseded merge, and on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | runs T12, TC21, TG26, trial TG25x; run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
+| Core clock, top | 1.0 GHz at SS | on the current RTL through `make`: +109.6 ps at placement (margin 115 ps), -16.6 ps after the tree, -85.1 ps at global route (TNS -732.9 ps), -101.1 ps on the extracted wires of the detailed route TR15 before the ECO, open; trial TG25x -36.3 ps at global route; on the earlier RTL -231.8 ps at SS on the superseded merge, and on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | runs T12, TC21, TG26, TR15, trial TG25x; run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
 | Hold | no miss at SS or FF | bank +23.9 ps (SS), +5.1 ps (FF) on F10 (F9: +10.9 and +5.0 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F10 and F9, sign-offs S12 and S11; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
@@ -221,9 +223,11 @@ the tree, against the table's 35 ps; the bank's margins were not changed. The
 earlier RTL's bank was signed off (S11 on F9, S10 on F8). Its RC correlation is
 open with the flow's (below).
 
-Open, at the top of the current RTL: its detailed route TR15 through `make` was
-running when the thirteenth pass landed, and the ECO, finish, sign-off and the
-margin check on a finished top with the new margins have not run. At global
+Open, at the top of the current RTL: its detailed route TR15 through `make` ended
+with no marker (-101.1 ps of setup at SS on its extracted wires before the ECO,
+the columns 56.8 ps apart again there); the ECO's timing pass was running when the
+thirteenth pass landed, and the ECO, finish, sign-off and the margin check on a
+finished top with the new margins have not run. At global
 route TG26 reads -85.1 ps at SS on one path to bank 5 over two long repeater
 hops; the trial TG25x on views of the routed bank read -36.3 ps. With the
 columns at one level, the balance on the global routes raised every column by
