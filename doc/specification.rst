@@ -1246,7 +1246,9 @@ the clock paths that the two ends do not share (*Design techniques for variabili
 mitigation*, sections 3 and 3.1). The core clock trunk therefore runs along the strip with
 one branch point for each column, which feeds that column's strip registers and the clock
 pins of both its banks. The top balances each bank's clock pin with the bank's insertion
-delay from its timing views.
+delay from its timing views, and brings the strip registers of every column to one
+level, because single-cycle paths also run between columns (the insert credits, the
+merge) and the input and output budgets count from the registers' mean arrival.
 
 The boundary-skew budget is 15 ps at both corners. At FF a boundary flip-flop has a
 clock-to-output of about 26 ps and a hold time of up to 10 ps, and one ``HB1xp67`` hold
