@@ -421,7 +421,11 @@ Known limits
   the strip 2 to 6 ps a stage faster than the extraction reads them; the
   ECO's timing pass therefore balances them once more (*Run records*, eleventh
   pass). Its changes are timed on placement estimates of the changed nets, and
-  only the next pass reads them extracted.
+  only the next pass reads them extracted. The tree and global-route stages
+  bring every column to one level and set fine stages beside each chain's
+  start, but the ECO's balance changes only the strip and bank stages, and
+  on TR15's extracted wires the columns stood 56.8 ps apart again before it
+  (*Run records*, thirteenth pass).
 * The global router's cells do not line up with the banks' edges, and a bank's
   edge pins lie in cells of which only 0.09 to 0.53 um is outside the bank.
   The global-route stage widens those pins' guides into the next cell outward;
