@@ -423,9 +423,10 @@ Known limits
   pass). Its changes are timed on placement estimates of the changed nets, and
   only the next pass reads them extracted. The tree and global-route stages
   bring every column to one level and set fine stages beside each chain's
-  start, but the ECO's balance changes only the strip and bank stages, and
-  on TR15's extracted wires the columns stood 56.8 ps apart again before it
-  (*Run records*, thirteenth pass).
+  start. On TR15's extracted wires the columns stood 56.8 ps apart again, and
+  the ECO's balance, which aims at the same level but changes only the strip
+  and bank stages, brought them within 6.6 ps and the banks within 5.9 ps at
+  SS (*Run records*, thirteenth pass).
 * The global router's cells do not line up with the banks' edges, and a bank's
   edge pins lie in cells of which only 0.09 to 0.53 um is outside the bank.
   The global-route stage widens those pins' guides into the next cell outward;

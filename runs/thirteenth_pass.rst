@@ -330,8 +330,13 @@ On F10's views and the new margins, eight threads:
   cell of their chain (``clkbuf_bank5_clk_pin not connected to net
   clkbuf_clk_bank_level172_net``): a fine stage stands beside the cell that it
   was placed for, and a stage added later in front of that cell takes its wire
-  back past it. The router reported no short there. The ECO's timing pass was
-  running when the pass landed.
+  back past it. The router reported no short there.
+* TE10, the ECO's timing pass, began with the column balance on the extracted
+  wires: two rounds of strip stages (columns 0 and 3 from 9 and 8 stages to 10
+  each) brought the facing registers to 687.7, 689.4, 682.8 and 689.4 ps at SS,
+  and bank stages and pin buffers brought the banks within 5.9 ps at SS and
+  10.8 ps at FF. It then split 617 slow nets and added 1,574 cells; its route
+  was running when the pass landed.
 
 CI: ``.ci/run`` on a clean clone of ``f6d2bad``, with an empty HOME, passed 8 of 8
 steps in 896 s, beside the top's detailed route. The later commits of this pass
@@ -347,7 +352,8 @@ Open after this pass
 * The bank's tree margin: F10 asks for 85 ps against the table's 35 ps.
 * The top's ECO, finish and sign-off after TR15, and the margin check on a
   finished top with the new margins.
-* The columns part again on TR15's extracted wires (56.8 ps), and the fine
-  stages' places once a later stage goes in front of their cell.
+* The columns part again on the extracted wires (56.8 ps on TR15, 6.6 ps after
+  the ECO's balance), and the fine stages' places once a later stage goes in
+  front of their cell.
 * The level to which the global-route balance raises the columns (about 120 ps
   more insertion in TG25x), and TG26's path to bank 5 over two long repeater hops.
