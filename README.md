@@ -57,7 +57,8 @@ this RTL is signed off.
   long repeater hops, with no overflow; its detailed route TR15 ended with no
   marker, and on its extracted wires setup reads -101.1 ps at SS and hold
   -52.7 ps at FF before the ECO, with the columns 56.8 ps apart again. The ECO's
-  timing pass was running when the pass landed.
+  timing pass brought the columns within 6.6 ps and the banks within 5.9 ps at
+  SS on those wires, split 617 slow nets and was routing when the pass landed.
 
 * In the twelfth pass the bank ran again from synthesis on a new machine and
   came out as F9 (setup +38.0 ps, hold +5.0 ps), signed off by S11 with SIGNOFF
