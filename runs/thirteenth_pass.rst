@@ -335,8 +335,10 @@ On F10's views and the new margins, eight threads:
   wires: two rounds of strip stages (columns 0 and 3 from 9 and 8 stages to 10
   each) brought the facing registers to 687.7, 689.4, 682.8 and 689.4 ps at SS,
   and bank stages and pin buffers brought the banks within 5.9 ps at SS and
-  10.8 ps at FF. It then split 617 slow nets and added 1,574 cells; its route
-  was running when the pass landed.
+  10.8 ps at FF. It then split 617 slow nets and added 1,574 cells. Its route
+  stopped once on ``DRT-1231`` (``g_column[6].u_column.u_answer_fifo.entry[443]$_DFF_P_/SI``)
+  and was routing again, after destroying the five nets of that cell, when the
+  pass landed.
 
 CI: ``.ci/run`` on a clean clone of ``f6d2bad``, with an empty HOME, passed 8 of 8
 steps in 896 s, beside the top's detailed route. The later commits of this pass
