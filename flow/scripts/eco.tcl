@@ -12,7 +12,9 @@ source flow/scripts/route_repair.tcl
 # signal nets that are still slow on the extracted wires of the timing pass's
 # result: that pass splits slow nets before its hold repair, and its new hold
 # buffers and rerouted halves were never checked again (464.6 ps on a fence
-# flop's net, bank sign-off S8).
+# flop's net, bank sign-off S8). The clock pass and the slew pass also split
+# the clock nets above the leaves whose loads see too slow an edge, which the
+# passes read only at register clock pins until bank sign-off S12.
 set eco_pass $::env(ECO_PASS)
 if {$eco_pass eq "clock"} {
     set source_stage route
@@ -194,6 +196,150 @@ proc describe_slow_net {net} {
     }
     puts [format "flow: slow net %s: worst edge %.1f ps, driver %s, %d cell loads, pins in %s, %.1f um of half-perimeter, blocks under the pins' box: %s" \
         [$net getName] $worst $driver $loads $box $length [expr {[llength $blocks] ? [join $blocks] : "none"}]]
+}
+
+# Clock nets above the leaves whose loads see too slow an edge, worst first
+# The tree stage feeds a long leaf's parts from the leaf's own input net, so
+# that net reaches every part of a fence row. On the detailed routes of run R19,
+# eight such nets of 212 to 309 um, in part on M3, brought their part buffers'
+# inputs to 543 ps at TT; the routed ECO's timing pass took a ninth from 139 to
+# 368 um of wire, and bank sign-off S12 read 82 such pins over 250 ps at TT.
+# Only nets whose every load drives a net of its own, and whose loads span over
+# 35 um (half-perimeter), are returned, and only at a level that leaves its tree
+# to the tree builder. Any other slow clock net is named in the log and left to
+# the clock pass's leaf split or to sign-off: a net of loads close together is
+# slow for its route's detour, which no split shortens (trial E55x: a fence
+# row's first net, three pins over 29.6 um, routed over 234 um of wire).
+proc slow_upper_clock_nets {limit} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set upper 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            set drives 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set drives 1
+                }
+            }
+            if {!$drives} {
+                set upper 0
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq {}} {
+                fail "clock net [$net getName]: no timer pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set worst [expr {max($worst, [pin_slew $pin])}]
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        if {!$upper || $loads < 2} {
+            puts [format "flow: clock net %s: worst edge %.1f ps over %.0f ps, %d loads, not an upper net of two loads or more; it is not split" \
+                [$net getName] $worst $limit $loads]
+            continue
+        }
+        if {[file exists flow/$::level(top)/cts_steps.tcl]} {
+            puts [format "flow: clock net %s: worst edge %.1f ps over %.0f ps; the level builds its own tree, whose balance a split would break, so it is not split" \
+                [$net getName] $worst $limit]
+            continue
+        }
+        set span_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend span_loads [concat [[$iterm getInst] getLocation] x x]
+            }
+        }
+        if {[cuts_needed $span_loads [expr {35 * [[ord::get_db_block] getDbUnitsPerMicron]}]] == 0} {
+            lassign [load_span $span_loads] span_x span_y
+            set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+            puts [format "flow: clock net %s: worst edge %.1f ps over %.0f ps, but its %d loads span only %.1f by %.1f um, so its route, not its span, sets the edge; it is not split" \
+                [$net getName] $worst $limit $loads [expr {$span_x / $dbu}] [expr {$span_y / $dbu}]]
+            continue
+        }
+        lappend found [list $worst $net]
+    }
+    return [lmap item [lsort -real -decreasing -index 0 $found] {lindex $item 1}]
+}
+
+# Give a slow upper clock net's loads a small tree of their own
+# The loads are cut in two along their longer side, and each half again, until
+# every group's pins span at most 35 um (half-perimeter), at most three cuts
+# deep; each group at each level gets a BUFx12f at its centre. Every load then
+# gains the same number of stages, so the branch keeps its balance. One cut was
+# not enough: in trial E54x each half of a fence row's net still reached 250 to
+# 310 um of wire for pins that span 58 to 80 um, since the rows' parts lie on
+# both sides of way 3's result memory, and its halves' loads still saw 366 to
+# 430 ps at TT. The buffers are not of the driver's size (a BUFx24 on the fence
+# rows): the wire sets the edge, and a split buffer of an upper net's size on a
+# hot spot raised the drop (bank sign-off S6). Returns the number of buffers.
+proc load_span {loads} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc halve_loads {loads} {
+    lassign [load_span $loads] span_x span_y
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+proc cuts_needed {loads limit} {
+    lassign [load_span $loads] span_x span_y
+    if {$span_x + $span_y <= $limit || [llength $loads] < 2} {
+        return 0
+    }
+    lassign [halve_loads $loads] first second
+    return [expr {1 + max([cuts_needed $first $limit], [cuts_needed $second $limit])}]
+}
+proc build_upper_branch {loads depth name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$depth == 0} {
+        return 0
+    }
+    set added 0
+    set part 0
+    set groups [expr {[llength $loads] >= 2 ? [halve_loads $loads] : [list $loads]}]
+    foreach group $groups {
+        set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / [llength $group] / $dbu}]
+        set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 2}] \
+            -location [list $x $y] -buffer_name clkbuf_upper_${name}_$part -net_name clknet_upper_${name}_$part
+        # insert_buffer appends a number to the net's name: take the net from a load
+        [[lindex $group 0 3] getNet] setSigType CLOCK
+        incr added
+        incr added [build_upper_branch $group [expr {$depth - 1}] ${name}_$part]
+        incr part
+    }
+    return $added
+}
+proc split_upper_clock_net {net index} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal]} {
+            lassign [$inst getLocation] x y
+            lappend loads [list $x $y [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $iterm]
+        }
+    }
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {pin_slew [lindex $load 2]}]]
+    lassign [load_span $loads] span_x span_y
+    set depth [expr {max(1, min(3, [cuts_needed $loads [expr {35 * $dbu}]]))}]
+    set added [build_upper_branch $loads $depth $index]
+    puts [format "flow: slow clock net %s: worst edge %.1f ps, %d loads over %.1f by %.1f um, cut %d deep, %d BUFx12f added" \
+        [$net getName] $worst [llength $loads] [expr {double($span_x) / $dbu}] [expr {double($span_y) / $dbu}] $depth $added]
+    return $added
 }
 
 # The global router's layer adjustments of the route stage
@@ -656,16 +802,17 @@ if {$eco_pass eq "slew"} {
     set added 0
     while 1 {
         set slow_nets [slow_signal_nets 225]
+        set slow_clock_nets [slow_upper_clock_nets 225]
         set hold [tcl::mathfunc::min {*}[lmap corner $back_end_corners {sta::worst_slack -min -corner $corner}]]
         set setup [tcl::mathfunc::min {*}[lmap corner $back_end_corners {sta::worst_slack -max -corner $corner}]]
-        puts [format "flow: slew round %d reads %d signal nets over 225 ps, worst setup %.1f ps, worst hold %.1f ps" \
-            $round [llength $slow_nets] $setup $hold]
-        if {[llength $slow_nets] == 0 && $hold >= 0 && $setup >= 0} {
+        puts [format "flow: slew round %d reads %d signal nets and %d upper clock nets over 225 ps, worst setup %.1f ps, worst hold %.1f ps" \
+            $round [llength $slow_nets] [llength $slow_clock_nets] $setup $hold]
+        if {[llength $slow_nets] == 0 && [llength $slow_clock_nets] == 0 && $hold >= 0 && $setup >= 0} {
             break
         }
         if {$round > 3} {
-            puts "flow: after three rounds [llength $slow_nets] signal nets stay over 225 ps, setup $setup ps, hold $hold ps; sign-off judges them"
-            foreach net $slow_nets {
+            puts "flow: after three rounds [llength $slow_nets] signal nets and [llength $slow_clock_nets] upper clock nets stay over 225 ps, setup $setup ps, hold $hold ps; sign-off judges them"
+            foreach net [concat $slow_nets $slow_clock_nets] {
                 describe_slow_net $net
             }
             break
@@ -678,6 +825,9 @@ if {$eco_pass eq "slew"} {
         foreach net $slow_nets {
             describe_slow_net $net
             incr index [mend_slow_net $net r${round}_$index]
+        }
+        foreach net $slow_clock_nets {
+            incr index [split_upper_clock_net $net r${round}_$index]
         }
         if {$setup < 0} {
             repair_setup $setup_margin -match_cell_footprint
@@ -794,6 +944,17 @@ if {$eco_pass eq "clock"} {
         puts [format "flow: clock leaf %s split in two, %d loads" [$net getName] [llength $loads]]
     }
     puts "flow: [llength $slow_leaves] clock leaves split"
+
+    # Split the upper clock nets whose loads see too slow an edge
+    # Their wire sets the edge, so it reads alike at every corner (bank sign-off
+    # S12: 535.7, 538.8 and 549.3 ps at SS, TT and FF on one pin); they are read
+    # at TT against 90% of the 250 ps limit, as the signal nets are.
+    set upper_index 0
+    set slow_upper [slow_upper_clock_nets 225]
+    foreach net $slow_upper {
+        incr upper_index [split_upper_clock_net $net c$upper_index]
+    }
+    puts "flow: [llength $slow_upper] upper clock nets split"
 }
 
 # Split the signal nets whose far pins see too slow an edge
