@@ -310,3 +310,95 @@ proc balance_extracted_columns {clock banks chains pairs insertion} {
     }
     puts "flow: $clock columns set on the extracted wires; $destroyed changed clock nets lose their wires"
 }
+
+# The top's recovery from a failed route of the changed nets
+# This replaces route_in_detail of the ECO's script (flow/scripts/eco.tcl) in
+# the top's timing pass, with one step added. In run TE11 (on F10's views) the
+# route of the changed nets stopped once on DRT-1231 at a scan flop's SI pin,
+# recovered, and ended with 4 violations; the shared recovery then destroyed
+# every wire and routed the top globally anew, and with the ECO's 1,574 new
+# cells that global route, which lacks the route stage's steps for the banks'
+# pin nets, left an overflow of 1,412, so the stage failed after 6,566 s. Here
+# the nets of the violations are routed again first, at most twice, as after a
+# whole new route; the whole new route stays the last step. The bank and the
+# top's other passes keep the shared order.
+proc route_in_detail {drc_report report_stage} {
+    global build_dir level
+    set block [ord::get_db_block]
+    set pin_name [run_detailed_route $drc_report $report_stage "the changed nets"]
+    for {set retry 1} {$retry <= 2 && $pin_name ne {}} {incr retry} {
+        set inst_name [regsub {/[^/]+$} $pin_name {}]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [regsub -all {\\} $inst_name {}]]
+        }
+        if {$inst eq "NULL"} {
+            fail "DRT-1231 names the pin $pin_name, whose cell is not in the database"
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set destroyed [destroy_wires $nets]
+        puts "flow: the route stopped with DRT-1231 on $pin_name; the wires of the $destroyed nets on its cell are destroyed and routed again"
+        set pin_name [run_detailed_route $drc_report $report_stage "the changed nets"]
+    }
+    if {$pin_name eq {}} {
+        set violations [checked_violations $drc_report $report_stage]
+        for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+            set destroyed [destroy_wires [violation_nets $drc_report]]
+            puts "flow: the changed nets' route left $violations violations; the wires of their $destroyed signal nets are destroyed and routed again"
+            set pin_name [run_detailed_route $drc_report $report_stage "the violations' nets"]
+            if {$pin_name ne {}} {
+                break
+            }
+            set violations [checked_violations $drc_report $report_stage]
+        }
+        if {$pin_name eq {} && $violations == 0} {
+            return 0
+        }
+    }
+    set reason [expr {$pin_name ne {} ? "DRT-1231 on $pin_name" : "$violations violations"}]
+
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend signal_nets $net
+        }
+    }
+    set destroyed [destroy_wires $signal_nets]
+    puts "flow: the route of the changed nets ended with $reason; the wires of all $destroyed routed nets are destroyed and the block is routed globally and in detail anew"
+    set_eco_layer_adjustments
+    set arguments [expr {[info exists level(global_route_arguments)] ? $level(global_route_arguments) : {}}]
+    if {[catch {global_route -congestion_iterations 30 \
+            -congestion_report_file $build_dir/reports/${report_stage}_congestion_anew.rpt -verbose {*}$arguments} message]} {
+        write_db $build_dir/${report_stage}_failed.odb
+        fail "the ECO's new global route left overflow: $message"
+    }
+    set_routing_layers -signal $level(min_layer)-$level(max_layer) \
+        -clock $level(min_clock_layer)-$level(max_layer)
+    set pin_name [run_detailed_route $drc_report $report_stage "the whole block"]
+    if {$pin_name ne {}} {
+        write_db $build_dir/${report_stage}_failed.odb
+        fail "the ECO's detailed route of the whole block stopped with DRT-1231 on $pin_name"
+    }
+    set violations [checked_violations $drc_report $report_stage]
+
+    # Route the nets of the last violations again, at most twice
+    # In run E25 the whole route ended with two shorts between the split clock
+    # leaf's wire and two signal wires at the leaf driver's output pin, which
+    # the last 42 of its 49 iterations had left in place.
+    for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+        set destroyed [destroy_wires [violation_nets $drc_report]]
+        puts "flow: $violations violations left; the wires of their $destroyed signal nets are destroyed and routed again"
+        set pin_name [run_detailed_route $drc_report $report_stage "the violations' nets"]
+        if {$pin_name ne {}} {
+            write_db $build_dir/${report_stage}_failed.odb
+            fail "the ECO's detailed route of the violations' nets stopped with DRT-1231 on $pin_name"
+        }
+        set violations [checked_violations $drc_report $report_stage]
+    }
+    return $violations
+}
