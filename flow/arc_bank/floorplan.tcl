@@ -178,6 +178,28 @@ set result3_x [expr {$x0 + [snap_down [expr {$tag3_x - $pair_channel - $result_w
 place_macro -macro_name [$tag_macro(3) getName] -location [list $tag3_x $way3_y] -orientation R0
 place_macro -macro_name [$result_macro(3) getName] -location [list $result3_x $way3_y] -orientation MY
 
+# Keep the placer's logic out of each memory pair's channel
+# The channel between a way's result and tag memories holds their pins'
+# escapes and hold buffers. Without a blockage the placer filled way 3's
+# channel with 314 fence flops (run C22), so 80 of the 128 fence rows had
+# registers on both sides of way 3's result memory, whose first clock nets
+# then crossed it on M5 and M6 with 212 to 370 um of wire, and 43 clock-buffer
+# inputs were over 250 ps at TT on the detailed route R19 (bank sign-off S12).
+# With a soft blockage over each pair's channel (trial B17x on the same
+# netlist, six threads), no fence flop stood in the channel, 47 rows crossed
+# the memory, the detailed route held 347,749 um of wire against 387,929 um,
+# no clock input was over 90% of its limit (68 on R19), and setup read
+# +16.9 ps at SS on the extracted wires (R19: +13.8 ps). A soft blockage lets
+# the repairs' buffers in later.
+set block [ord::get_db_block]
+for {set way 0} {$way < 4} {incr way} {
+    set result_box [$result_macro($way) getBBox]
+    set tag_box [$tag_macro($way) getBBox]
+    set blockage [odb::dbBlockage_create $block [$result_box xMax] [$result_box yMin] [$tag_box xMin] [$tag_box yMax]]
+    $blockage setSoft
+}
+puts "floorplan: soft placement blockages over the four memory pairs' channels"
+
 for {set way 0} {$way < 4} {incr way} {
     $result_macro($way) setPlacementStatus FIRM
     $tag_macro($way) setPlacementStatus FIRM
