@@ -116,6 +116,12 @@ no stage takes it, and ``finish.tcl`` accepts only ``route``, ``eco`` and
 compare, because the global and detailed routers give different results at
 different thread counts.
 
+Run one ``make`` at a time in a checkout. The top's stages need the bank's
+views, so a target of the top first brings the bank's stages up to date; a
+second ``make`` started while the first is in a bank stage whose stamp changed
+starts that stage again on the same files. To run a level's stages beside
+another level's, give each its own checkout and ``build/`` folder.
+
 Configuring a new level
 -----------------------
 
@@ -171,9 +177,13 @@ run.
        timing pass, on the extracted wires, before any split or repair. At the
        top it balances the columns again by the ends of their delay chains and
        sizes the banks' pin buffers, then reads the extraction again with the
-       changed nets estimated. The file may source ``cts_steps.tcl`` for its
-       helpers; it is an input of the ECO's passes alone, so a change to it
-       reruns no stage before the ECO.
+       changed nets estimated. The top's file also replaces the ECO's route
+       recovery (``route_in_detail``) for its timing pass: the nets of the
+       violations that the changed nets' route leaves are routed again, at most
+       twice, before any whole new route, which at the top lacks the route
+       stage's steps for the banks' pin nets and overflowed in run TE11. The
+       file may source ``cts_steps.tcl`` for its helpers; it is an input of the
+       ECO's passes alone, so a change to it reruns no stage before the ECO.
 
 The bank needs only the first three files. The top uses all six, because its
 registers are pulled into the strip under their banks and its clock is built as a
@@ -402,6 +412,18 @@ Known limits
 * The placement's hold estimate is one latency for each clock. Registers that the
   tree clocks later than it get their last hold cell at the tree stage, and that
   cell sets most of the bank's placement margin.
+* The clock tree feeds a long leaf's parts from the leaf's own input net, so
+  that net runs to every part of a fence row, and the rows' parts lie on both
+  sides of way 3's result memory. On detailed routes such nets took 212 to
+  370 um of wire for loads that span 40 to 70 um, and their loads' edges
+  reached 543 ps (run R19; bank sign-off S12). The routed ECO's clock and slew
+  passes now give such a net's loads a small balanced tree of BUFx12f
+  buffers, up to three stages deep, which adds those stages to the row's clock
+  (*Run records*, fourteenth pass). A net whose loads lie close together but
+  whose route detours is named in the log and not split. The tree stage itself
+  still builds the long nets; the bank's floorplan now keeps the placer's logic
+  out of the memory pairs' channels, and on the trial route of that floorplan
+  (B17x) no such net was slow.
 * The routed ECO repairs on one extraction per pass (per round in the slew
   pass): cells that a pass adds have no extracted wires until the next pass
   reads them, so each pass's own repairs are judged only by the pass after it,

@@ -994,6 +994,13 @@ watermark channel's width) below the north row, and the nets of the way 2 and wa
 channels leave westward through that gap. Way 3's channel lies almost directly below the
 watermark channel.
 
+Each pair's channel carries a soft placement blockage, so that the placer leaves it to
+the memories' pin escapes and keeps logic out of it; the repairs' buffers may still go
+there. Without it the placer put 314 fence registers into way 3's channel, 80 of the 128
+fence rows then had registers on both sides of way 3's result memory, and the clock
+nets of those rows crossed the memory with up to 370 um of wire, over the slew limit
+(*Run records*, fourteenth pass).
+
 .. list-table:: Macro placement, lower left corner in the bank's die
    :header-rows: 1
    :widths: 30 20 25 25

@@ -1408,6 +1408,61 @@ at FF.
      - not read
      - not read
      - `Thirteenth pass: the ring node's holding word, one level for the top's columns`_
+   * - E54x, E55x
+     - arc_bank
+     - trials of the ECO's clock pass on R19 with the fence rows' first nets split: once with a BUFx24 a half (34 cells), and to 35 um three deep with BUFx12f (202 cells); clock-net input pins over 90% of their limit at TT 18 in 9 nets and 5 in 4 nets (65 in 15 on E51)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - E56, E57
+     - arc_bank
+     - ``make`` on ``4b0c5da``: the clock pass (202 cells) and the timing pass (74 splits, 222 hold cells, 296 cells); on the timing pass's route, setup -13.2 ps at SS, hold -272.1 ps at FF and nine more fence rows' first nets slow (up to 980.8 ps)
+     - -13.2
+     - not read
+     - -272.1 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - E58
+     - arc_bank
+     - the slew pass's first round (151 cells) stopped while its detailed route still had 386 markers at the 15th iteration, after 117 minutes; no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 386 (router, 15th iteration)
+     - not read
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - TE11
+     - arc_top
+     - ``make top-finish`` on F10's views: the ECO's timing pass (617 splits, 1,574 cells); its changed nets' route ended with 4 violations, and the whole new global route left an overflow of 1,412, so the stage failed after 6,566 s
+     - -101.1 (extracted, before the ECO)
+     - not read
+     - -52.7 (FF, before the ECO)
+     - 1,412 (whole new global route)
+     - 4 (router)
+     - not read
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - B17x
+     - arc_bank
+     - trial from the floorplan on B16's netlist with soft blockages over the ways' pair channels: no fence flop in way 3's channel (314 on C22), demand of the global route 586,657 (647,409 on G30); its detailed route R20x (six threads) ended with no violation on 347,749 um of wire (R19: 387,929 um), no clock input over 90% of its limit (68 on R19), +16.9 ps of setup at SS and -7.7 ps of hold at FF on its extraction
+     - +16.9 (extracted route; +20.1 at global route, +32.5 after the tree)
+     - 0
+     - -7.7 (FF, extracted route)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1462,3 +1517,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: twelfth_pass.rst
 
 .. include:: thirteenth_pass.rst
+
+.. include:: fourteenth_pass.rst

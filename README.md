@@ -11,11 +11,14 @@ in-flight table, a per-source RETRY fence and a register-ring node. It is design
 for 1.0 GHz in the ASAP7 kit and one request per cycle. Neither level of the
 current RTL is signed off. The bank of run F10 (commit `2bf9833`'s RTL, which
 mended the ring node's holding word) meets setup and hold, but its sign-off S12
-failed on 84 slow pins and one over capacitance, clock nets that the routed ECO
-rerouted; S11 had signed off run F9 of the RTL before the mend. The top of this
-RTL has run through `make` to its global route (TG26, setup -85.1 ps at SS); its
-last finished run, TF4 of the earlier RTL, failed its sign-off ST3. The design
-as a whole is not signed off.
+failed on 84 slow pins and one over capacitance, mostly clock-buffer inputs on
+the nets below the fence rows' clock gates, which run across way 3's result
+memory; S11 had signed off run F9 of the RTL before the mend. The ECO that
+splits those nets (fourteenth pass) did not finish its slew pass, so no newer
+bank exists. The top of this RTL has run through `make` to its detailed route
+(TR15); its routed ECO TE11 failed in its route's recovery, which is mended but
+not yet run. Its last finished run, TF4 of the earlier RTL, failed its sign-off
+ST3. The design as a whole is not signed off.
 
 <img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F8">
 
@@ -34,6 +37,25 @@ its frame; an assertion in the node and the bench's `test=core_reset` cover it
 review or a failing test, and each one is recorded in `runs/`. Neither level of
 this RTL is signed off.
 
+* In the fourteenth pass (`runs/fourteenth_pass.rst`, flow of `4b0c5da` and
+  `0696baf`) a probe found that the slow pins of S12 are the inputs of clock
+  buffers on the first net below each fence row's clock gate, whose loads span
+  40 to 70 um and for 80 of the 128 rows lie on both sides of way 3's result
+  memory; those nets held 212 to 370 um of wire, and 43 of their pins were
+  already over 250 ps at TT on the detailed route R19, before any ECO. The
+  ECO's clock and slew passes now give such a net's loads a small balanced tree
+  of BUFx12f buffers (trial E55x on R19: 5 clock pins over 90% of their limit,
+  against 65). Through `make`, the clock pass E56 and the timing pass E57 ran,
+  but the timing pass's route took nine more rows' nets around its new cells
+  (up to 980.8 ps), hold read -272.1 ps at FF on its extraction, and the slew
+  pass's first route still had 386 markers among the fence rows after 117
+  minutes and was stopped; the bank of this flow is not finished. A trial
+  floorplan with soft blockages over the memory pairs' channels (B17x) kept
+  the fence flops out of way 3's channel and cut the global route's demand by
+  9.4%; its detailed route R20x had 10.4% less wire than R19, no clock input over 90% of its limit (68 on R19) and +16.9 ps of setup at SS on its extraction, so the blockages went into the bank's floorplan (`61ab7f6`), and the bank's run through `make` from its floorplan started as this pass landed. The top's routed ECO TE11 failed: its changed nets'
+  route left 4 violations, and the whole new global route of its recovery
+  overflowed (1,412); the top's timing pass now reroutes the violations' nets
+  first (`0696baf`), not yet run.
 * In the thirteenth pass (`runs/thirteenth_pass.rst`) the machine was new and
   `build/` empty, and the RTL changed, so both levels ran from synthesis. The
   bank came out as F10 through `make`: setup +14.0 ps and hold +5.1 ps, scan
@@ -152,7 +174,7 @@ this RTL is signed off.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +14.0 ps setup at SS after extraction on the current RTL (F9 of the earlier RTL: +38.0 ps) | run F10, sign-off S12 (run F9, sign-off S11) |
-| Core clock, top | 1.0 GHz at SS | on the current RTL through `make`: +109.6 ps at placement (margin 115 ps), -16.6 ps after the tree, -85.1 ps at global route (TNS -732.9 ps), -101.1 ps on the extracted wires of the detailed route TR15 before the ECO, open; trial TG25x -36.3 ps at global route; on the earlier RTL -231.8 ps at SS on the superseded merge, and on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | runs T12, TC21, TG26, TR15, trial TG25x; run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
+| Core clock, top | 1.0 GHz at SS | on the current RTL through `make`: +109.6 ps at placement (margin 115 ps), -16.6 ps after the tree, -85.1 ps at global route (TNS -732.9 ps), -101.1 ps on the extracted wires of the detailed route TR15 before the ECO, and its ECO TE11 failed in its route's recovery, open; trial TG25x -36.3 ps at global route; on the earlier RTL -231.8 ps at SS on the superseded merge, and on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | runs T12, TC21, TG26, TR15, TE11, trial TG25x; run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
 | Hold | no miss at SS or FF | bank +23.9 ps (SS), +5.1 ps (FF) on F10 (F9: +10.9 and +5.0 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F10 and F9, sign-offs S12 and S11; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
@@ -169,7 +191,7 @@ this RTL is signed off.
 | Clock slew at registers | at most 60 ps at TT | bank passes on F10; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S12, ST3, ST2 |
 | Port-register skew | at most 50 ps | bank passes on F10; top passes on TF4 (67.2 ps on the superseded top) | sign-off S12, ST3, ST2 |
 | Insertion at the bank's port registers | reported at SS and FF | 305.6 to 396.8 ps at SS, 183.9 to 267.7 ps at FF on F10 (F9: 325.0 to 366.4 and 195.6 to 236.3 ps) | `make figures` on F10 and F9 |
-| Slew, signal pins | at most 250 ps | bank 84 pins over at SS on F10, the worst 679.9 ps, and one pin over the capacitance limit, open (F9 passed); top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S12, S11, ST3, ST2 |
+| Slew, signal pins | at most 250 ps | bank 84 pins over at SS on F10, the worst 679.9 ps, most of them clock-buffer inputs on the fence rows' first nets, and one pin over the capacitance limit, open (F9 passed); the ECO that splits those nets did not finish (E56 to E58); top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S12, S11, ST3, ST2 |
 | Static IR drop | 1.0% bank, 1.5% top | bank passes on F10; top passes on TF4 | sign-off S12, ST3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
@@ -193,8 +215,8 @@ to E47). The top's figures on the new RTL come from TM5 (flow of `2f222b2`) and
 TC12, TG20 and TR12 (flow of `e68d8d8`) and TE7 to TF4 (flow of `6422dd7`)
 through `make` on F8's views, and from
 the trials TG15x and TR11x of the ninth and tenth passes; none is a signed-off
-figure. The run records are in `runs/` (`runs/index.rst`, this pass in
-`runs/thirteenth_pass.rst`), the open items of sign-off in `signoff/pending`, and the
+figure. The run records are in `runs/` (`runs/index.rst`, the last pass in
+`runs/fourteenth_pass.rst`), the open items of sign-off in `signoff/pending`, and the
 figures of each sign-off run in `runs/signoff.csv`.
 
 ## Closed and open
@@ -208,27 +230,34 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `f6d2bad` on the thirteenth pass's machine, 896 s in all, with the
-top's detailed route running beside them; later commits change only the
-specification's margin section, the run records, the pending rows and the
-README).
+a clean clone at `0696baf` on the thirteenth pass's machine, 786 s of steps (13 minutes in all), with the
+bank's ECO running beside them; later commits change only the flow guide, the
+run records, the pending rows and the README).
 
 At the bank, on the current RTL (F10): setup, hold, LVS, DRC, IR drop, the clock
 figures, the scan flush, the reset simulation, the SLVT share, utilization and the
 margin check pass; sign-off S12 fails on 84 slow pins and one pin over
-capacitance (in `signoff/pending`), clock nets below the fence rows' gates that
-the routed ECO's timing pass rerouted although it had not changed them. The
-ECO needs to keep such nets' routes or mend their slew, and the bank then needs
-its ECO, finish and sign-off again. The derivation on F10 asks for 85 ps after
+capacitance (in `signoff/pending`), mostly the inputs of clock buffers on the
+first net below each fence row's clock gate. Those nets' loads lie on both
+sides of way 3's result memory for 80 of the 128 rows, and their routes were
+already slow on the detailed route R19; every ECO route among the fence rows
+takes more of them around its new cells. The ECO's split of those nets
+(`4b0c5da`) did not finish its slew pass (E58 stopped with 386 router markers
+after 117 minutes). The fix likely needs the placement: a trial floorplan with
+soft blockages over the memory pairs' channels (B17x) kept the fence flops out
+of way 3's channel and cut the global route's demand by 9.4%; its detailed route had no slow clock net and 10.4% less wire than R19. The blockages are in the bank's floorplan (`61ab7f6`), whose run through `make` had reached placement when this pass landed.
+The bank then needs its whole run and sign-off again. The derivation on F10 asks for 85 ps after
 the tree, against the table's 35 ps; the bank's margins were not changed. The
 earlier RTL's bank was signed off (S11 on F9, S10 on F8). Its RC correlation is
 open with the flow's (below).
 
 Open, at the top of the current RTL: its detailed route TR15 through `make` ended
 with no marker (-101.1 ps of setup at SS on its extracted wires before the ECO,
-the columns 56.8 ps apart again there); the ECO's timing pass was running when the
-thirteenth pass landed, and the ECO, finish, sign-off and the margin check on a
-finished top with the new margins have not run. At global
+the columns 56.8 ps apart again there); its ECO's timing pass TE11 failed when
+its changed nets' route left 4 violations and the recovery's whole new global
+route overflowed (1,412). The top's timing pass now reroutes the violations'
+nets first (`0696baf`), which has not run; the ECO, finish, sign-off and the
+margin check on a finished top with the new margins have not run. At global
 route TG26 reads -85.1 ps at SS on one path to bank 5 over two long repeater
 hops; the trial TG25x on views of the routed bank read -36.3 ps. With the
 columns at one level, the balance on the global routes raised every column by
