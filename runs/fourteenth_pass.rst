@@ -179,8 +179,11 @@ Open after this pass
 ~~~~~~~~~~~~~~~~~~~~
 
 * The bank of the current RTL is not signed off. Its run from the floorplan with
-  the memory pairs' blockages (``61ab7f6``) through ``make`` had reached its
-  placement when this pass landed; its ECO, finish, sign-off, scan flush,
+  the memory pairs' blockages (``61ab7f6``) through ``make`` placed (B18,
+  +81.6 ps at SS, 8.4 ps short of the placement margin of 90 ps; B16 was 5.9 ps
+  short), built its tree (C23, +32.5 ps) and routed globally (G31, +20.1 ps, no
+  overflow), the same figures as the trial, and its detailed route was running
+  when this pass landed; its ECO, finish, sign-off, scan flush,
   reset simulation and figures follow, and its margins may need deriving
   again.
 * The ECO's split of slow upper clock nets (``4b0c5da``) stays in the flow; on

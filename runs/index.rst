@@ -1463,6 +1463,17 @@ at FF.
      - not read
      - not read
      - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - B18, C23, G31
+     - arc_bank
+     - ``make`` on ``61ab7f6`` from the floorplan with the memory pairs' blockages: placement (26,560 cells), tree and global route, the same figures as trial B17x; the detailed route was running when the pass landed
+     - +20.1 (global route; +81.6 at placement, +32.5 after the tree)
+     - 0.0
+     - +0.2 (FF, global route)
+     - 0
+     - not routed
+     - 26,560 (placement)
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

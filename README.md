@@ -52,7 +52,7 @@ this RTL is signed off.
   minutes and was stopped; the bank of this flow is not finished. A trial
   floorplan with soft blockages over the memory pairs' channels (B17x) kept
   the fence flops out of way 3's channel and cut the global route's demand by
-  9.4%; its detailed route R20x had 10.4% less wire than R19, no clock input over 90% of its limit (68 on R19) and +16.9 ps of setup at SS on its extraction, so the blockages went into the bank's floorplan (`61ab7f6`), and the bank's run through `make` from its floorplan started as this pass landed. The top's routed ECO TE11 failed: its changed nets'
+  9.4%; its detailed route R20x had 10.4% less wire than R19, no clock input over 90% of its limit (68 on R19) and +16.9 ps of setup at SS on its extraction, so the blockages went into the bank's floorplan (`61ab7f6`); through `make` the bank has since placed, built its tree and routed globally with the trial's figures (B18, C23, G31), and its detailed route was running when this pass landed. The top's routed ECO TE11 failed: its changed nets'
   route left 4 violations, and the whole new global route of its recovery
   overflowed (1,412); the top's timing pass now reroutes the violations' nets
   first (`0696baf`), not yet run.
@@ -245,7 +245,7 @@ takes more of them around its new cells. The ECO's split of those nets
 (`4b0c5da`) did not finish its slew pass (E58 stopped with 386 router markers
 after 117 minutes). The fix likely needs the placement: a trial floorplan with
 soft blockages over the memory pairs' channels (B17x) kept the fence flops out
-of way 3's channel and cut the global route's demand by 9.4%; its detailed route had no slow clock net and 10.4% less wire than R19. The blockages are in the bank's floorplan (`61ab7f6`), whose run through `make` had reached placement when this pass landed.
+of way 3's channel and cut the global route's demand by 9.4%; its detailed route had no slow clock net and 10.4% less wire than R19. The blockages are in the bank's floorplan (`61ab7f6`), whose run through `make` had placed, built its tree and routed globally with the trial's figures (G31: +20.1 ps at SS, no overflow) and was routing in detail when this pass landed.
 The bank then needs its whole run and sign-off again. The derivation on F10 asks for 85 ps after
 the tree, against the table's 35 ps; the bank's margins were not changed. The
 earlier RTL's bank was signed off (S11 on F9, S10 on F8). Its RC correlation is
