@@ -423,7 +423,8 @@ Known limits
   whose route detours is named in the log and not split. The tree stage itself
   still builds the long nets; the bank's floorplan now keeps the placer's logic
   out of the memory pairs' channels, and on the trial route of that floorplan
-  (B17x) no such net was slow.
+  (B17x) and on the bank of that floorplan through `make` (F11) no such net was
+  slow.
 * The routed ECO repairs on one extraction per pass (per round in the slew
   pass): cells that a pass adds have no extracted wires until the next pass
   reads them, so each pass's own repairs are judged only by the pass after it,

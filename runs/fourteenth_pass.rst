@@ -175,23 +175,94 @@ bank's timing pass a second time on the same files, and was stopped after
 about 30 seconds, before it wrote a database. The flow guide now says to run
 one ``make`` at a time in a checkout.
 
+The bank from its new floorplan through ``make`` (B18 to F11), sign-off S13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-finish`` on ``61ab7f6`` ran the bank from its floorplan and then the
+top from its tree. The bank's runs repeat the trial B17x's figures up to the
+extracted route, although the trial ran at six threads:
+
+.. list-table:: The bank's stages at SS (ps); hold at FF where both are given
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup
+     - Hold
+     - Notes
+   * - B18
+     - placement, 387 s
+     - +81.6
+     - +3.3 (ideal)
+     - 26,560 cells; 8.4 ps short of the placement margin of 90 ps
+   * - C23
+     - tree, 203 s
+     - +32.5
+     - +15.2
+     -
+   * - G31
+     - global route, 170 s
+     - +20.1
+     - +11.3, +0.2 (FF)
+     - no overflow
+   * - R21
+     - detailed route, 1,937 s
+     - +16.9 (extracted)
+     - +11.4, -7.7 (FF)
+     - no violation; 0 clock leaves or upper clock nets slow
+   * - E59, E60
+     - ECO clock pass (57 s), timing pass (927 s)
+     - +16.1
+     - +19.5, +5.0 (FF)
+     - no cell; 19 splits, 158 cells in all
+   * - E61
+     - slew pass, 744 s
+     - +16.3
+     - +19.4, +5.0 (FF)
+     - one round, 2 cells
+   * - F11
+     - finish, 76 s
+     - +16.3
+     - +19.4, +5.0 (FF)
+     -
+
+The ECO's clock pass found no slow clock leaf and no slow upper clock net, and
+its timing pass's route took no clock net over the limit: the slew pass read 2
+signal nets over 225 ps and no clock net, and its one round ended clean.
+
+Scan flush (5 chains, 8,197 bits) and reset simulation (1,670 signals in 11
+groups known from cycle 35) pass on F11.
+
+Sign-off S13 (``signoff run signoff/arc_bank.toml -j 6 --record``, 26 minutes
+beside the top's tree) passed every check but one: ``electrical`` failed only
+because nothing failed under the pending row ``arc_bank:electrical:*`` any
+more. Its figures: setup +16.3 ps, hold +5.0 ps, 62.2 mW, 348,784 um of wire
+(391,422 um on F10) and 5,645.3 um2 of cells. The row was removed, and sign-off
+S14 ran again on the same files:
+
+    PASS  electrical   19 of 19 items passed, 139 s
+    PASS  slack        36 of 36 items passed, 140 s
+    PASS  clocks       16 of 16 items passed, 466 s
+    PASS  gatesim      24 of 24 items passed, 990 s
+    PASS  drc          3 of 3 items passed, 1004 s
+    PASS  mutants      2 of 2 items passed, 1175 s
+    SIGNOFF PASS arc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+S14 is the first SIGNOFF PASS of the bank of the current RTL (*Sign-off runs*);
+its figures are those of S13 and stand in ``runs/signoff.csv``.
+
 Open after this pass
 ~~~~~~~~~~~~~~~~~~~~
 
-* The bank of the current RTL is not signed off. Its run from the floorplan with
-  the memory pairs' blockages (``61ab7f6``) through ``make`` placed (B18,
-  +81.6 ps at SS, 8.4 ps short of the placement margin of 90 ps; B16 was 5.9 ps
-  short), built its tree (C23, +32.5 ps) and routed globally (G31, +20.1 ps, no
-  overflow), the same figures as the trial, and its detailed route was running
-  when this pass landed; its ECO, finish, sign-off, scan flush,
-  reset simulation and figures follow, and its margins may need deriving
-  again.
+* The bank's figures on F11 (``make figures-bank``: SLVT share, utilization,
+  port-register insertion, RC correlation and the margin check) were not run
+  in this pass, and the bank's margins were not derived again.
 * The ECO's split of slow upper clock nets (``4b0c5da``) stays in the flow; on
   a placement whose clock nets are not slow it splits nothing. Each ECO route
   among crowded fence rows can still take unchanged clock nets around its new
   cells, which only the slew pass's rounds catch.
-* The top's ECO timing pass with the rerouting of the violations' nets
-  (``0696baf``) has not run; the top needs the bank's new views from its tree
-  on, and then its ECO, finish, sign-off and margin check.
+* The top on F11's views: its tree ran through ``make`` (930 s) and its global
+  route was running when this pass landed; its ECO with the rerouting of the
+  violations' nets (``0696baf``), finish, sign-off and margin check follow.
 * The first attempt of trial E54x stopped on a Tcl error whose cause was not
   found.

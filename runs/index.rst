@@ -1463,16 +1463,27 @@ at FF.
      - not read
      - not read
      - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
-   * - B18, C23, G31
+   * - B18, C23, G31, R21
      - arc_bank
-     - ``make`` on ``61ab7f6`` from the floorplan with the memory pairs' blockages: placement (26,560 cells), tree and global route, the same figures as trial B17x; the detailed route was running when the pass landed
-     - +20.1 (global route; +81.6 at placement, +32.5 after the tree)
+     - ``make`` on ``61ab7f6`` from the floorplan with the memory pairs' blockages: placement (26,560 cells), tree, global route and detailed route with no violation, the same figures as trial B17x; no clock net slow on R21's extraction
+     - +16.9 (extracted route; +20.1 at global route, +81.6 at placement)
      - 0.0
-     - +0.2 (FF, global route)
+     - -7.7 (FF, extracted route)
      - 0
-     - not routed
+     - 0
      - 26,560 (placement)
      - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - E59, E60, E61, F11
+     - arc_bank
+     - the ECO (no clock split, 19 signal splits and 158 cells, one slew round of 2 cells) and the finish; sign-off S13 fails only on the stale pending row, and S14 gives SIGNOFF PASS
+     - +16.3
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - not read
+     - 5,645.3 (sign-off S13)
      - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are

@@ -2,19 +2,19 @@ name,figure,value
 arc_bank,bench_lookup_latency,10
 arc_bank,bench_request_rate,1
 arc_bank,bench_retry_rate,0
-arc_bank,cell_area_um2,5787.85
+arc_bank,cell_area_um2,5645.27
 arc_bank,core_area_um2,16951.1
 arc_bank,die_area_um2,18095.1
 arc_bank,excepted_endpoints,312
 arc_bank,exceptions,10
-arc_bank,hold_slack_ns,0.005062
+arc_bank,hold_slack_ns,0.004953
 arc_bank,max_delays_ns,11
 arc_bank,period_ns,1
-arc_bank,power_mw,62.3798
-arc_bank,setup_slack_ns,0.014023
+arc_bank,power_mw,62.1954
+arc_bank,setup_slack_ns,0.016286
 arc_bank,synth_cells,23645
 arc_bank,timed_endpoints,33498
-arc_bank,wire_length_um,391422
+arc_bank,wire_length_um,348784
 arc_top,bench_lookup_latency,10
 arc_top,bench_request_rate,1
 arc_top,bench_retry_rate,0

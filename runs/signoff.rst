@@ -435,3 +435,38 @@ S12's figures. Setup +14.0 ps and hold +5.1 ps, 62.4 mW, 391,422 um of wire and
 ``runs/signoff.csv``. LVS, DRC, the clocks, IR drop, mutants and coverage
 passed. S11 signed off F9 of the RTL before the mend, so the bank of the
 current RTL is not signed off.
+
+S13 and S14, bank, run F11
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S13 ran ``signoff run signoff/arc_bank.toml -j 6 --record`` (the recipe of
+``make signoff-bank``, run by hand beside the top's tree) on the bank of run F11
+(fourteenth pass: the floorplan with soft blockages over the memory pairs'
+channels, ``61ab7f6``, through ``make``), 26 minutes. It passed every check
+but one::
+
+    FAIL  electrical   19 of 20 items passed, 342 s
+            fail pending/*: nothing fails under the pending row arc_bank:electrical:*: remove the row
+    SIGNOFF FAIL arc_bank (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The pending row of S12's slow pins was removed, and S14 ran the same command on
+the same files, 27 minutes (excerpt)::
+
+    PASS  electrical   19 of 19 items passed, 139 s
+    PASS  slack        36 of 36 items passed, 140 s
+    PASS  clocks       16 of 16 items passed, 466 s
+    PASS  lvs          7 of 7 items passed, 132 s
+    PASS  gatesim      24 of 24 items passed, 990 s
+    PASS  ir           2 of 2 items passed, 961 s
+    PASS  drc          3 of 3 items passed, 1004 s
+    PASS  mutants      2 of 2 items passed, 1175 s
+    PASS  faults       1 of 1 items passed, 448 s
+    SIGNOFF PASS arc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures, now the bank's rows of ``runs/signoff.csv``: setup +16.3 ps and hold
++5.0 ps, 62.2 mW, 348,784 um of wire and 5,645.3 um2 of cells on the die of
+18,095 um2. The mutant check names the same two survivors, 90 and 96. The
+project's scan flush (5 chains, 8,197 bits) and reset simulation (1,670 signals
+in 11 groups) pass on F11's netlist. S14 is the first SIGNOFF PASS of the bank
+of the current RTL (``2bf9833``).
+

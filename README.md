@@ -8,17 +8,16 @@ requests by source to eight identical bank partitions (`arc_bank`, hardened) and
 merges their answers. Each bank holds four 256x64 result memories, four 256x34 tag
 memories and one 128x64 watermark register file (72 macros in all), a 32-entry
 in-flight table, a per-source RETRY fence and a register-ring node. It is designed
-for 1.0 GHz in the ASAP7 kit and one request per cycle. Neither level of the
-current RTL is signed off. The bank of run F10 (commit `2bf9833`'s RTL, which
-mended the ring node's holding word) meets setup and hold, but its sign-off S12
-failed on 84 slow pins and one over capacitance, mostly clock-buffer inputs on
-the nets below the fence rows' clock gates, which run across way 3's result
-memory; S11 had signed off run F9 of the RTL before the mend. The ECO that
-splits those nets (fourteenth pass) did not finish its slew pass, so no newer
-bank exists. The top of this RTL has run through `make` to its detailed route
-(TR15); its routed ECO TE11 failed in its route's recovery, which is mended but
-not yet run. Its last finished run, TF4 of the earlier RTL, failed its sign-off
-ST3. The design as a whole is not signed off.
+for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank of the current
+RTL (commit `2bf9833`'s, which mended the ring node's holding word) is signed
+off: run F11, with soft placement blockages over its memory pairs' channels
+(`61ab7f6`), passed sign-off S14 with SIGNOFF PASS (setup +16.3 ps, hold
++5.0 ps). The top of this RTL is not signed off: it is running again through
+`make` on F11's views (its tree and global route done, its detailed route
+running when this pass landed); its routed ECO on F10's views, TE11, failed in
+its route's recovery, which is mended but not yet run. Its last finished run,
+TF4 of the earlier RTL, failed its sign-off ST3. The design as a whole is not
+signed off.
 
 <img src="runs/arc_bank_final.png" width="300" alt="arc_bank placed cells and memories, run F8">
 
@@ -34,8 +33,8 @@ check: commit `2bf9833` stops the ring node's holding register from being
 rewritten during a core reset, when a counter read in flight could load it into
 its frame; an assertion in the node and the bench's `test=core_reset` cover it
 (`runs/thirteenth_pass.rst`). Later RTL changes need a reason from a report, a
-review or a failing test, and each one is recorded in `runs/`. Neither level of
-this RTL is signed off.
+review or a failing test, and each one is recorded in `runs/`. The bank of this
+RTL is signed off (S14 on F11); the top is not.
 
 * In the fourteenth pass (`runs/fourteenth_pass.rst`, flow of `4b0c5da` and
   `0696baf`) a probe found that the slow pins of S12 are the inputs of clock
@@ -52,7 +51,12 @@ this RTL is signed off.
   minutes and was stopped; the bank of this flow is not finished. A trial
   floorplan with soft blockages over the memory pairs' channels (B17x) kept
   the fence flops out of way 3's channel and cut the global route's demand by
-  9.4%; its detailed route R20x had 10.4% less wire than R19, no clock input over 90% of its limit (68 on R19) and +16.9 ps of setup at SS on its extraction, so the blockages went into the bank's floorplan (`61ab7f6`); through `make` the bank has since placed, built its tree and routed globally with the trial's figures (B18, C23, G31), and its detailed route was running when this pass landed. The top's routed ECO TE11 failed: its changed nets'
+  9.4%; its detailed route R20x had 10.4% less wire than R19, no clock input over 90% of its limit (68 on R19) and +16.9 ps of setup at SS on its extraction, so the blockages went into the bank's floorplan (`61ab7f6`). Through `make`
+  the bank then came out as F11 (B18 to F11): no clock net slow after its
+  detailed route, an ECO of 160 cells with one slew round, setup +16.3 ps and
+  hold +5.0 ps. Its sign-off S13 failed only on the now stale pending row of
+  S12's slow pins; with the row removed, S14 gave SIGNOFF PASS. Scan flush and
+  reset simulation pass on F11. The top's routed ECO TE11 failed: its changed nets'
   route left 4 violations, and the whole new global route of its recovery
   overflowed (1,412); the top's timing pass now reroutes the violations' nets
   first (`0696baf`), not yet run.
@@ -173,9 +177,9 @@ this RTL is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +14.0 ps setup at SS after extraction on the current RTL (F9 of the earlier RTL: +38.0 ps) | run F10, sign-off S12 (run F9, sign-off S11) |
+| Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +16.3 ps setup at SS after extraction on the current RTL (F10: +14.0 ps; F9 of the earlier RTL: +38.0 ps) | run F11, sign-off S14; run F10, sign-off S12 (run F9, sign-off S11) |
 | Core clock, top | 1.0 GHz at SS | on the current RTL through `make`: +109.6 ps at placement (margin 115 ps), -16.6 ps after the tree, -85.1 ps at global route (TNS -732.9 ps), -101.1 ps on the extracted wires of the detailed route TR15 before the ECO, and its ECO TE11 failed in its route's recovery, open; trial TG25x -36.3 ps at global route; on the earlier RTL -231.8 ps at SS on the superseded merge, and on the new one +47.2 ps at placement, +33.2 ps after the tree, -17.1 ps at global route with the columns balanced on the global routes (-51.5 ps before), -69.8 ps on the extracted wires of the passed route TR12 before the ECO's repairs, -57.3 ps after the ECO's timing pass, -12.0 ps after its slew pass and at the finish (TNS -88.9 ps), open | runs T12, TC21, TG26, TR15, TE11, trial TG25x; run TF3, sign-off ST2; runs TM5, TC12, TG20, TR12, TE8, TE9, TF4, trials TG15x, TE6x |
-| Hold | no miss at SS or FF | bank +23.9 ps (SS), +5.1 ps (FF) on F10 (F9: +10.9 and +5.0 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F10 and F9, sign-offs S12 and S11; sign-off ST2; runs TE9, TF4, sign-off ST3 |
+| Hold | no miss at SS or FF | bank +19.4 ps (SS), +5.0 ps (FF) on F11 (F10: +23.9 and +5.1 ps; F9: +10.9 and +5.0 ps); top -79.1 ps (SS), -49.8 ps (FF) on the superseded top; on the new one +20.7 ps (SS) and +2.9 ps (FF) at the finish, passing in sign-off ST3 | runs F10 and F9, sign-offs S12 and S11; sign-off ST2; runs TE9, TF4, sign-off ST3 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S10, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S10, bench `test=workload` |
 | New atomics per bank | depth/64 with a 64-cycle round trip: 0.50 a cycle at the depth of 32 | 0.4174 a cycle, missed: an in-flight entry serves one atomic every 75 cycles at best, so a depth of 32 gives at most 0.43 (in `signoff/pending`) | `make bank-rate` (bench run `test=bank_rate`) on `244b03c` |
@@ -188,21 +192,23 @@ this RTL is signed off.
 | Global-route overflow | 0 | bank 0; top 0 on the new tree (276 tiles on the superseded top) | runs G28, TG20, TG8 |
 | LVS, DRC | no short or open, no violation | bank passes; top 1 short and 32 router violations on one net (superseded), open; the new top's route TR12 ended with no router marker, and ST3 on TF4 found no short or open but 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires, open | sign-off S10, ST2, ST3; run TR12 |
 | Boundary skew | at most 15 ps | 7,378 top-bank register pairs over the limit at SS on the superseded top; on the new tree 5,115 of 17,808 pair checks at SS and FF over the limit on the global routes, and 4,035 on the extracted wires after the ECO's column balance (9,904 before it), open | `make flat-timing` on F5 and TF3; runs TG20, TE8 |
-| Clock slew at registers | at most 60 ps at TT | bank passes on F10; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S12, ST3, ST2 |
-| Port-register skew | at most 50 ps | bank passes on F10; top passes on TF4 (67.2 ps on the superseded top) | sign-off S12, ST3, ST2 |
+| Clock slew at registers | at most 60 ps at TT | bank passes on F11 and F10; top passes on TF4 (337.3 ps on 89 pins on the superseded top) | sign-off S14, S12, ST3, ST2 |
+| Port-register skew | at most 50 ps | bank passes on F11 and F10; top passes on TF4 (67.2 ps on the superseded top) | sign-off S14, S12, ST3, ST2 |
 | Insertion at the bank's port registers | reported at SS and FF | 305.6 to 396.8 ps at SS, 183.9 to 267.7 ps at FF on F10 (F9: 325.0 to 366.4 and 195.6 to 236.3 ps) | `make figures` on F10 and F9 |
-| Slew, signal pins | at most 250 ps | bank 84 pins over at SS on F10, the worst 679.9 ps, most of them clock-buffer inputs on the fence rows' first nets, and one pin over the capacitance limit, open (F9 passed); the ECO that splits those nets did not finish (E56 to E58); top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S12, S11, ST3, ST2 |
-| Static IR drop | 1.0% bank, 1.5% top | bank passes on F10; top passes on TF4 | sign-off S12, ST3 |
+| Slew, signal pins | at most 250 ps | bank passes on F11 (sign-off S14); 84 pins over at SS on F10, the worst 679.9 ps, most of them clock-buffer inputs on the fence rows' first nets, and one pin over the capacitance limit, open (F9 passed); the ECO that splits those nets did not finish (E56 to E58); top 129 pins at SS on TF4, the worst 705.7 ps (2,294 on the superseded top), open | sign-off S14, S12, S11, ST3, ST2 |
+| Static IR drop | 1.0% bank, 1.5% top | bank passes on F11 and F10; top passes on TF4 | sign-off S14, S12, ST3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | bank 30 and 18; top 30 and 18 | sign-off S10; bench runs on `f351207` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off S10; bench runs on `f351207` |
 | RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5, measured on F10: medians -11.2% (M6) to +0.2%, 95th percentiles 27.7% to 54.6% (on F9: -5.7% to +2.3%, 31.1% to 60.4%), open | `make figures` on F10 and F9 |
 | Margin check | no late surprise after extraction | bank passes on F10 (derived margins 85, 85 and 15 ps against the table's 90, 35 and 20 ps); top: margins derived from its own routed run for the first time (115, 55 and 35 ps); on that run's extraction 88 endpoints fail, all 88 hidden by the old margins and 32 still hidden by the new ones, where the tree moves their skew (in `signoff/pending`); not yet run on a finished top with the new margins, open | `make figures` on F10; `make figures-margins` on T12, TC16x, TG23x, TR14x |
-| Scan shift flush | every bit through every chain of the final netlists | bank passes on F10 and F9 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
-| Reset | no control output or valid bit unknown after reset | bank passes on F10; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
-| Sign-off | SIGNOFF PASS | bank FAIL on the current RTL (S12 on F10: slew and capacitance, and the gate-level runs on the assertion's start-up, since mended), open; SIGNOFF PASS on the earlier RTL (S11 on F9); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
+| Scan shift flush | every bit through every chain of the final netlists | bank passes on F11, F10 and F9 (5 chains, 8,197 bits); top fails on TF3 (chain 4 forked, fixed in the configuration, not rerun) | `make scan-flush` |
+| Reset | no control output or valid bit unknown after reset | bank passes on F11 and F10; top 13,747 signals known on the synthesized top of `f351207` | `make reset-sim` |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS on the current RTL (S14 on F11); FAIL on F10 (S12: slew and capacitance, and the gate-level runs on the assertion's start-up, since mended); SIGNOFF PASS on the earlier RTL (S11 on F9); top FAIL (ST3 on TF4: setup -12.0 ps on the core reset register's paths, 129 slow pins, 2 M6 spacing and 16 M6/M7 width markers on the clock trunk's doubled wires), open | `runs/signoff.rst` |
 
-The bank's figures on the current RTL come from run F10 (RTL of `2bf9833`, flow of
-`9705306`, thirteenth pass), its sign-off S12 and `make figures-bank` on it; the
+The bank's figures on the current RTL come from run F11 (RTL of `2bf9833`, flow
+of `61ab7f6`, fourteenth pass) and its sign-off S14 where the table names them,
+and otherwise from run F10 (flow of `9705306`, thirteenth pass), its sign-off S12
+and `make figures-bank` on it; the
 top's on the current RTL from T12, TC21 and TG26 (flow of `395f948`) through
 `make` on F10's views, and from the trials TC16x to TC20x, TG23x, TG25x and TR14x
 on views of F10's routed database R19 (flow of `0de72c7` and `dcd09f0`). The
@@ -234,20 +240,16 @@ a clean clone at `3124654` on the thirteenth pass's machine, 809 s of steps (14 
 bank's run from its new floorplan beside them; later commits change only the flow guide, the
 run records, the pending rows and the README).
 
-At the bank, on the current RTL (F10): setup, hold, LVS, DRC, IR drop, the clock
-figures, the scan flush, the reset simulation, the SLVT share, utilization and the
-margin check pass; sign-off S12 fails on 84 slow pins and one pin over
-capacitance (in `signoff/pending`), mostly the inputs of clock buffers on the
-first net below each fence row's clock gate. Those nets' loads lie on both
-sides of way 3's result memory for 80 of the 128 rows, and their routes were
-already slow on the detailed route R19; every ECO route among the fence rows
-takes more of them around its new cells. The ECO's split of those nets
-(`4b0c5da`) did not finish its slew pass (E58 stopped with 386 router markers
-after 117 minutes). The fix likely needs the placement: a trial floorplan with
-soft blockages over the memory pairs' channels (B17x) kept the fence flops out
-of way 3's channel and cut the global route's demand by 9.4%; its detailed route had no slow clock net and 10.4% less wire than R19. The blockages are in the bank's floorplan (`61ab7f6`), whose run through `make` had placed, built its tree and routed globally with the trial's figures (G31: +20.1 ps at SS, no overflow) and was routing in detail when this pass landed.
-The bank then needs its whole run and sign-off again. The derivation on F10 asks for 85 ps after
-the tree, against the table's 35 ps; the bank's margins were not changed. The
+Closed at the bank, on the current RTL: run F11 (floorplan with the memory
+pairs' blockages, `61ab7f6`) passed sign-off S14 with SIGNOFF PASS, and the
+project's scan flush and reset simulation pass on it. F10's sign-off S12 had
+failed on clock-buffer inputs on the fence rows' first clock nets, which
+crossed way 3's result memory; with the blockages no clock net was slow after
+the detailed route. The project's figures on F11 (`make figures-bank`: SLVT
+share, utilization, port-register insertion, RC correlation and the margin
+check) were not run in this pass; on F10 they passed except the RC
+correlation, and the derivation there asked for 85 ps after the tree, against
+the table's 35 ps; the bank's margins were not changed. The
 earlier RTL's bank was signed off (S11 on F9, S10 on F8). Its RC correlation is
 open with the flow's (below).
 
