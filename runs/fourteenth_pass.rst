@@ -233,6 +233,14 @@ signal nets over 225 ps and no clock net, and its one round ended clean.
 Scan flush (5 chains, 8,197 bits) and reset simulation (1,670 signals in 11
 groups known from cycle 35) pass on F11.
 
+.. figure:: arc_bank_final_f11.png
+   :width: 400
+
+   Run F11 as the finish stage draws it (``flow/scripts/finish.tcl`` through
+   ``flow/scripts/picture.py``, fill and taps included): the memories along the
+   north edge and way 3's pair on the east side, each pair with the channel
+   between its two memories.
+
 Sign-off S13 (``signoff run signoff/arc_bank.toml -j 6 --record``, 26 minutes
 beside the top's tree) passed every check but one: ``electrical`` failed only
 because nothing failed under the pending row ``arc_bank:electrical:*`` any
