@@ -236,8 +236,8 @@ the bank's grid within its 1.0% share, the bank's clock slew and port-register
 skew, the layer RC table's
 generator and the stage margins' derivation, the flow guide (`doc/flow.rst`), the
 hand-off views of both levels through `make handoff`, and CI (8 of 8 steps pass on
-a clean clone at `3124654` on the thirteenth pass's machine, 809 s of steps (14 minutes in all), with the
-bank's run from its new floorplan beside them; later commits change only the flow guide, the
+a clean clone at `76c942b` on the thirteenth pass's machine, 945 s of steps, with the
+top's run on F11's views beside them; later commits change only the flow guide, the
 run records, the pending rows and the README).
 
 Closed at the bank, on the current RTL: run F11 (floorplan with the memory
