@@ -269,8 +269,13 @@ Open after this pass
   a placement whose clock nets are not slow it splits nothing. Each ECO route
   among crowded fence rows can still take unchanged clock nets around its new
   cells, which only the slew pass's rounds catch.
-* The top on F11's views: its tree ran through ``make`` (930 s) and its global
-  route was running when this pass landed; its ECO with the rerouting of the
-  violations' nets (``0696baf``), finish, sign-off and margin check follow.
+* The top on F11's views through ``make``: the tree TC22 read +6.4 ps of setup
+  at SS (TC21: -16.6 ps), the global route TG27 -57.7 ps with a TNS of
+  -11,581 ps (TG26: -85.1 ps, TNS -733 ps), and the detailed route TR16 ended
+  with no violation in 2,512 s; on its extraction setup reads -163.0 ps at SS
+  and hold -45.0 ps at FF before the ECO (TR15: -101.1 and -52.7 ps). Those
+  paths were not read in this pass. The ECO's timing pass with the rerouting
+  of the violations' nets (``0696baf``) was running when this pass landed; its
+  finish, sign-off and margin check follow.
 * The first attempt of trial E54x stopped on a Tcl error whose cause was not
   found.

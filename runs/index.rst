@@ -1485,6 +1485,17 @@ at FF.
      - not read
      - 5,645.3 (sign-off S13)
      - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - TC22, TG27, TR16
+     - arc_top
+     - ``make top-finish`` on ``61ab7f6`` with F11's views: tree, global route and detailed route with no violation; TR16's extraction reads -163.0 ps at SS and -45.0 ps of hold at FF before the ECO, whose timing pass was running when the pass landed
+     - -57.7 (global route; +6.4 after the tree)
+     - -11,581.4 (global route)
+     - -25.8 (FF, global route)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

@@ -13,8 +13,10 @@ RTL (commit `2bf9833`'s, which mended the ring node's holding word) is signed
 off: run F11, with soft placement blockages over its memory pairs' channels
 (`61ab7f6`), passed sign-off S14 with SIGNOFF PASS (setup +16.3 ps, hold
 +5.0 ps). The top of this RTL is not signed off: it is running again through
-`make` on F11's views (its tree and global route done, its detailed route
-running when this pass landed); its routed ECO on F10's views, TE11, failed in
+`make` on F11's views (tree TC22 +6.4 ps at SS, global route TG27 -57.7 ps,
+detailed route TR16 with no violation and -163.0 ps of setup at SS on its
+extraction before the ECO, whose timing pass was running when this pass
+landed); its routed ECO on F10's views, TE11, failed in
 its route's recovery, which is mended but not yet run. Its last finished run,
 TF4 of the earlier RTL, failed its sign-off ST3. The design as a whole is not
 signed off.
