@@ -311,21 +311,36 @@ proc balance_extracted_columns {clock banks chains pairs insertion} {
     puts "flow: $clock columns set on the extracted wires; $destroyed changed clock nets lose their wires"
 }
 
-# The top's recovery from a failed route of the changed nets
+# The top's detailed route of the timing pass: the whole block on the ECO's guides
 # This replaces route_in_detail of the ECO's script (flow/scripts/eco.tcl) in
-# the top's timing pass, with one step added. In run TE11 (on F10's views) the
-# route of the changed nets stopped once on DRT-1231 at a scan flop's SI pin,
-# recovered, and ended with 4 violations; the shared recovery then destroyed
-# every wire and routed the top globally anew, and with the ECO's 1,574 new
-# cells that global route, which lacks the route stage's steps for the banks'
-# pin nets, left an overflow of 1,412, so the stage failed after 6,566 s. Here
-# the nets of the violations are routed again first, at most twice, as after a
-# whole new route; the whole new route stays the last step. The bank and the
-# top's other passes keep the shared order.
+# the top's timing pass. The route of the changed nets on the routed top does
+# not converge: in run TE11 (on F10's views) it stopped once on DRT-1231 and
+# ended with 4 violations, and the shared recovery's whole new global route,
+# which lacks the route stage's steps for the banks' pin nets, then overflowed
+# (1,412) after 6,566 s; in run TE12 (on F11's views, 2,132 new cells) its
+# first attempt stopped on DRT-1231 at 60% of the first iteration with 6,513
+# violations, and the second read 6,532, 6,529 and 6,529 violations at its
+# fifth, tenth and fifteenth iterations, 3,858 of them shorts, most of them in
+# the logic band south of the banks, and was stopped. So every signal wire is
+# destroyed and the block is routed in detail on the guides that the ECO's
+# incremental global route leaves (the route stage's guides for the unchanged
+# nets), as the route stage routes it from its own global route (TR16: no
+# violation). A stop on DRT-1231 destroys the wires of the nets on that pin's
+# cell and routes them again, at most twice, and the nets named in the last
+# violations are routed again, at most twice. The bank and the top's other
+# passes keep the shared order.
 proc route_in_detail {drc_report report_stage} {
     global build_dir level
     set block [ord::get_db_block]
-    set pin_name [run_detailed_route $drc_report $report_stage "the changed nets"]
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend signal_nets $net
+        }
+    }
+    set destroyed [destroy_wires $signal_nets]
+    puts "flow: the wires of all $destroyed routed nets are destroyed, and the block is routed in detail on the ECO's guides"
+    set pin_name [run_detailed_route $drc_report $report_stage "the whole block"]
     for {set retry 1} {$retry <= 2 && $pin_name ne {}} {incr retry} {
         set inst_name [regsub {/[^/]+$} $pin_name {}]
         set inst [$block findInst $inst_name]
@@ -343,53 +358,13 @@ proc route_in_detail {drc_report report_stage} {
         }
         set destroyed [destroy_wires $nets]
         puts "flow: the route stopped with DRT-1231 on $pin_name; the wires of the $destroyed nets on its cell are destroyed and routed again"
-        set pin_name [run_detailed_route $drc_report $report_stage "the changed nets"]
+        set pin_name [run_detailed_route $drc_report $report_stage "the whole block"]
     }
-    if {$pin_name eq {}} {
-        set violations [checked_violations $drc_report $report_stage]
-        for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
-            set destroyed [destroy_wires [violation_nets $drc_report]]
-            puts "flow: the changed nets' route left $violations violations; the wires of their $destroyed signal nets are destroyed and routed again"
-            set pin_name [run_detailed_route $drc_report $report_stage "the violations' nets"]
-            if {$pin_name ne {}} {
-                break
-            }
-            set violations [checked_violations $drc_report $report_stage]
-        }
-        if {$pin_name eq {} && $violations == 0} {
-            return 0
-        }
-    }
-    set reason [expr {$pin_name ne {} ? "DRT-1231 on $pin_name" : "$violations violations"}]
-
-    set signal_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            lappend signal_nets $net
-        }
-    }
-    set destroyed [destroy_wires $signal_nets]
-    puts "flow: the route of the changed nets ended with $reason; the wires of all $destroyed routed nets are destroyed and the block is routed globally and in detail anew"
-    set_eco_layer_adjustments
-    set arguments [expr {[info exists level(global_route_arguments)] ? $level(global_route_arguments) : {}}]
-    if {[catch {global_route -congestion_iterations 30 \
-            -congestion_report_file $build_dir/reports/${report_stage}_congestion_anew.rpt -verbose {*}$arguments} message]} {
-        write_db $build_dir/${report_stage}_failed.odb
-        fail "the ECO's new global route left overflow: $message"
-    }
-    set_routing_layers -signal $level(min_layer)-$level(max_layer) \
-        -clock $level(min_clock_layer)-$level(max_layer)
-    set pin_name [run_detailed_route $drc_report $report_stage "the whole block"]
     if {$pin_name ne {}} {
         write_db $build_dir/${report_stage}_failed.odb
         fail "the ECO's detailed route of the whole block stopped with DRT-1231 on $pin_name"
     }
     set violations [checked_violations $drc_report $report_stage]
-
-    # Route the nets of the last violations again, at most twice
-    # In run E25 the whole route ended with two shorts between the split clock
-    # leaf's wire and two signal wires at the leaf driver's output pin, which
-    # the last 42 of its 49 iterations had left in place.
     for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
         set destroyed [destroy_wires [violation_nets $drc_report]]
         puts "flow: $violations violations left; the wires of their $destroyed signal nets are destroyed and routed again"
