@@ -7,7 +7,7 @@ module arc_tb;
 
   // Bench timing
   localparam real RING_HALF_PERIOD_NS = 5.015;
-  localparam real RING_PHASE_NS = 3.37;
+  localparam real RING_PHASE_NS = 0.37;
   localparam int RESET_GRACE = 4;
   localparam int RESET_END_EARLIEST = 34;
   localparam int RESET_END_LATEST = 40;
@@ -88,6 +88,12 @@ module arc_tb;
   );
 
   // Generate the clocks; ring_clk is slightly off 10 ns so that its phase to clk drifts
+  // Its first rising edge, at 0.37 ns, comes after power_up's ring reset
+  // (0.1 ns) and before clk's first (period_ns / 2), so that the top's
+  // registered ring reset reaches every bank's ring node before any clk edge:
+  // those registers have no reset and start at a random state in a netlist
+  // simulation, which left the ring node's holding-word assertion enabled at
+  // the top's gate-level runs' first clk edges.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
