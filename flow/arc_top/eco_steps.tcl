@@ -58,8 +58,198 @@ proc eco_timing_steps {} {
     balance_extracted_columns $clock $banks $chains $pairs $insertion
 
     protect_clock_buffers
+    unfold_crossing_chains
     read_extraction_again
     report_extracted_columns $::build_dir/reports/eco_columns.rpt $banks $insertion
+}
+
+# Give each repeater chain into a north-row bank one crossing of the south row
+# The pins of every bank face south, so a net into a bank of the north row
+# crosses the south row of banks once, through a channel between two banks,
+# which holds no rows. The placement stage's repair buffered some such nets as
+# if over a bank, and the legalizer put their buffers alternately at the south
+# and the north edge of the south row: on run TE13's extraction, 16 bank input
+# nets crossed the row two or three times (up to 706 um of wire), and they
+# were the worst setup paths (-336.0 ps at SS into bank 6's request_data[0],
+# three crossings of 207 to 224 um each). The buffers of such a chain move to
+# the two mouths of the channel that makes the shortest way to the pin, so
+# that the chain crosses once. A chain is followed back from the pin through
+# single-input buffers whose output has one load. The nets that it changes are
+# estimated from their placement when the extraction is read again.
+proc unfold_crossing_chains {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set banks [bank_instances]
+    set south_top {}
+    set north_bottom {}
+    dict for {bank inst} $banks {
+        set box [$inst getBBox]
+        if {$south_top eq {} || [$box yMin] < $south_top} {
+            set south_top [$box yMin]
+        }
+        if {$north_bottom eq {} || [$box yMin] > $north_bottom} {
+            set north_bottom [$box yMin]
+        }
+    }
+    if {$south_top == $north_bottom} {
+        fail "the banks stand in one row, so no chain crosses a row"
+    }
+    # The south row's upper edge and its channels, in database units
+    set south_row {}
+    set row_top {}
+    dict for {bank inst} $banks {
+        set box [$inst getBBox]
+        if {[$box yMin] == $south_top} {
+            lappend south_row [list [$box xMin] [$box xMax]]
+            set row_top [expr {$row_top eq {} ? [$box yMax] : max($row_top, [$box yMax])}]
+        }
+    }
+    set south_row [lsort -integer -index 0 $south_row]
+    set channels {}
+    for {set i 1} {$i < [llength $south_row]} {incr i} {
+        lappend channels [expr {([lindex $south_row $i-1 1] + [lindex $south_row $i 0]) / 2}]
+    }
+    if {[llength $channels] == 0} {
+        fail "the south row of banks has no channel"
+    }
+    # Where a cell stands: south of the south row (S), between the rows (M), or
+    # elsewhere
+    proc chain_side {inst south_top row_top north_bottom} {
+        set y [lindex [$inst getLocation] 1]
+        if {$y < $south_top} {
+            return S
+        } elseif {$y >= $row_top && $y < $north_bottom} {
+            return M
+        }
+        return X
+    }
+    set cell BUFx12f_ASAP7_75t_L
+    set unfolded 0
+    set chains {}
+    dict for {bank inst} $banks {
+        if {[[$inst getBBox] yMin] != $north_bottom} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            # Follow the chain back to its first driver that is not a buffer
+            set chain {}
+            set root {}
+            while {1} {
+                set driver {}
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver [$candidate getInst]
+                    }
+                }
+                if {$driver eq {}} {
+                    break
+                }
+                set inputs {}
+                foreach candidate [$driver getITerms] {
+                    if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+                        lappend inputs $candidate
+                    }
+                }
+                set loads 0
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {![string match BUF* [[$driver getMaster] getName]] || [llength $inputs] != 1 ||
+                    $loads != 1 || [$driver isDoNotTouch]} {
+                    set root $driver
+                    break
+                }
+                lappend chain $driver
+                set net [[lindex $inputs 0] getNet]
+            }
+            if {$root eq {} || [llength $chain] == 0} {
+                continue
+            }
+            set sides [list [chain_side $root $south_top $row_top $north_bottom]]
+            foreach buffer [lreverse $chain] {
+                lappend sides [chain_side $buffer $south_top $row_top $north_bottom]
+            }
+            lappend sides M
+            set crossings 0
+            for {set i 1} {$i < [llength $sides]} {incr i} {
+                if {[lsort [list [lindex $sides $i-1] [lindex $sides $i]]] eq {M S}} {
+                    incr crossings
+                }
+            }
+            if {$crossings < 2} {
+                continue
+            }
+            lappend chains [list $iterm "[$inst getName]/[[$iterm getMTerm] getName]" \
+                [lmap buffer $chain {$buffer getName}] $root [lindex $sides 0] $crossings]
+        }
+    }
+    if {[llength $chains] == 0} {
+        puts "flow: no chain into the north row's banks crosses the south row twice"
+        return
+    }
+    # Move the buffers rather than remove them: the resizer's removal of a
+    # chain's buffers stopped on the incremental global route (GRT-0703) in
+    # trial TE15x. A moved cell's nets are routed anew by the incremental
+    # global route, and the moved cells are unlocked, so that the legalizer
+    # places them.
+    set moved 0
+    foreach entry $chains {
+        lassign $entry iterm pin_name chain_names root first crossings
+        set buffers [lreverse [lmap name $chain_names {$block findInst $name}]]
+        lassign [instance_centre $root] root_x root_y
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set north_y [expr {$row_top / double($dbu) + 1.0}]
+        set south_y [expr {$south_top / double($dbu) - 1.0}]
+        set best {}
+        foreach channel $channels {
+            set x [expr {$channel / double($dbu)}]
+            set length [expr {abs($x - $root_x) + abs($x - $pin_x)}]
+            if {$best eq {} || $length < [lindex $best 1]} {
+                set best [list $x $length]
+            }
+        }
+        set x [lindex $best 0]
+        # From a first driver in the south, the first half of the buffers
+        # (at least one) stand at the channel's south mouth and the rest at
+        # its north mouth, and the last southern one, which drives the
+        # crossing, becomes a BUFx12f; from a first driver between the rows,
+        # all stand at the north mouth, and none crosses.
+        set count [llength $buffers]
+        set south_count [expr {$first eq "S" ? max(1, $count / 2) : 0}]
+        for {set k 0} {$k < $count} {incr k} {
+            set buffer [lindex $buffers $k]
+            set y [expr {$k < $south_count ? $south_y : $north_y}]
+            $buffer setPlacementStatus PLACED
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            incr moved
+        }
+        if {$south_count > 0} {
+            set driver [lindex $buffers [expr {$south_count - 1}]]
+            set master [[ord::get_db] findMaster $cell]
+            if {$master eq "NULL"} {
+                fail "no cell $cell"
+            }
+            $driver swapMaster $master
+        }
+        foreach buffer $buffers {
+            foreach candidate [$buffer getITerms] {
+                if {([$candidate isInputSignal] || [$candidate isOutputSignal]) && [$candidate getNet] ne "NULL"} {
+                    lappend ::eco_estimated_nets [[$candidate getNet] getName]
+                }
+            }
+        }
+        puts [format "flow: chain into %s crossed the south row %d times; its %d buffers moved to the channel at x %.1f um, %d south of the row" \
+            $pin_name $crossings $count $x $south_count]
+        incr unfolded
+    }
+    puts "flow: $unfolded chains into the north row's banks unfolded, $moved buffers moved"
 }
 
 # Bring the parasitics back to the extraction, with the changed nets estimated
@@ -87,7 +277,7 @@ proc read_extraction_again {} {
             incr count
         }
     }
-    puts "flow: the extraction read again, $count changed clock nets estimated from their placement"
+    puts "flow: the extraction read again, $count changed nets estimated from their placement"
 }
 
 # Report the columns on the wires as they stand
