@@ -470,3 +470,63 @@ project's scan flush (5 chains, 8,197 bits) and reset simulation (1,670 signals
 in 11 groups) pass on F11's netlist. S14 is the first SIGNOFF PASS of the bank
 of the current RTL (``2bf9833``).
 
+
+ST4, top, run TF5
+~~~~~~~~~~~~~~~~~
+
+ST4 ran ``make signoff-top`` (``signoff run signoff/arc_top.toml -j 12
+--record``) on the top of run TF5 (fifteenth pass: RTL of ``2bf9833``, flow of
+``705e3e0`` through ``make`` on F11's views), 55 minutes beside other runs,
+after ``make bump-plan`` had written the bump plan again from the top's current
+grid (``a92dc6c``). Excerpt::
+
+    FAIL  gatesim      0 of 24 items passed, 333 s
+            fail synth/test=workload: fails from seed1: %Error: arc_ring_node.sv:233: Assertion failed in arc_tb.dut.u_u_bank1.u_ring_node.holding_stable: ring node: holding word changed without a capture; ...
+    PASS  lvs          7 of 7 items passed, 1024 s
+    PASS  mutants      2 of 2 items passed, 1218 s
+    OPEN  electrical   13 of 19 items passed, 1275 s
+            fail slew/func/SS: 163 pins over; worst slew_split_63026655/A 0.7553 ns (at most 0.25), ...
+    FAIL  slack        33 of 36 items passed, 1283 s
+            fail hold/func/FF: -0.0005 ns (at least 0), replay_ready to u_merge.u_replay_arbiter.pointer[0]$_SDFFE_PN0P_/D; 1 of 29046 endpoints miss, by 0.0005 ns in all
+            fail setup/func/SS: -0.17979 ns (at least 0), bank_insert_data[592]$_DFF_P_/QN to u_bank5/insert_data[87]; 222 of 29049 endpoints miss, by 3.089 ns in all
+    PASS  ir           2 of 2 items passed, 1542 s
+    PASS  clocks       16 of 16 items passed, 1843 s
+    FAIL  routing      5 of 6 items passed, 2770 s
+            fail rules/Metal_Spacing/M6: 4 in .../routing/violations.txt: _01594_ and clkbuf_clk_trunk_centre1_net at 284.859 35.872 um, ...
+    PASS  drc          3 of 3 items passed, 3262 s
+    SIGNOFF FAIL arc_top (not signed off): 25 passed; failed: gatesim, routing, slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, now the top's rows of ``runs/signoff.csv``: setup -179.8 ps and
+hold -0.5 ps, 509.24 mW, 940,700 um of wire and 8,639.8 um2 of the top's own
+cells on a die of 199,705 um2. Of the 222 setup misses, 200 are the port
+``verdict_ready`` into the merge's buffer registers (to -30.8 ps), 8 are
+``insert_data`` ports into column 0, 7 are insert-credit counters into clock-gate
+enables, 6 are bank input nets, all six among the crossing chains into the
+north row's banks that the fifteenth pass describes (the worst four, -179.8 to
+-49.0 ps), and one runs from a column register to a bank register (-3.0 ps). The four M6 spacing markers lie
+between the clock trunk's net ``clkbuf_clk_trunk_centre1_net`` and two signal
+nets; the timing pass's whole route had routed the trunk again, and the
+router's own check was clean. The gate-level runs failed on the bench's clock
+start, since mended in the bench (``829a221``; the fifteenth pass gives the
+check). This is the first sign-off run of the top of the current RTL.
+
+S15, bank, run F11, on the current bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the bench's ring_clk start moved before clk's first edge (``829a221``),
+S15 ran ``signoff run signoff/arc_bank.toml -j 4 --record`` on F11's files
+again, 41 minutes beside other runs (excerpt)::
+
+    PASS  electrical   19 of 19 items passed, 461 s
+    PASS  slack        36 of 36 items passed, 464 s
+    PASS  bench        16 of 16 items passed, 990 s
+    PASS  coverage     3 of 3 items passed, 1068 s
+    PASS  gatesim      24 of 24 items passed, 1466 s
+    PASS  drc          3 of 3 items passed, 1523 s
+    PASS  mutants      2 of 2 items passed, 1800 s
+    PASS  faults       1 of 1 items passed, 452 s
+    SIGNOFF PASS arc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures are S14's but for the power, 62.251 mW against 62.195 mW, since the
+bench's activity moved with its clock start; the mutant check names the same
+two survivors, 90 and 96.
