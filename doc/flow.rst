@@ -175,15 +175,18 @@ run.
    * - ``eco_steps.tcl``
      - Optional. ``eco_timing_steps`` runs at the start of the routed ECO's
        timing pass, on the extracted wires, before any split or repair. At the
-       top it balances the columns again by the ends of their delay chains and
-       sizes the banks' pin buffers, then reads the extraction again with the
-       changed nets estimated. The top's file also replaces the ECO's route
-       recovery (``route_in_detail``) for its timing pass: the nets of the
-       violations that the changed nets' route leaves are routed again, at most
-       twice, before any whole new route, which at the top lacks the route
-       stage's steps for the banks' pin nets and overflowed in run TE11. The
+       top it balances the columns again by the ends of their delay chains,
+       sizes the banks' pin buffers, moves the buffers of each repeater chain
+       into a north-row bank that crosses the south row of banks more than
+       once to the two mouths of one channel (``unfold_crossing_chains``), and
+       then reads the extraction again with the changed nets estimated. The
+       top's file also replaces the ECO's detailed route (``route_in_detail``)
+       for its timing pass: every signal wire is destroyed and the whole block
+       is routed in detail on the guides of the ECO's incremental global route,
+       since the route of the changed nets alone did not converge there (TE12);
+       the nets of any violations left are routed again, at most twice. The
        file may source ``cts_steps.tcl`` for its helpers; it is an input of the
-       ECO's passes alone, so a change to it reruns no stage before the ECO.
+       ECO's timing pass alone, so a change to it reruns no stage before it.
 
 The bank needs only the first three files. The top uses all six, because its
 registers are pulled into the strip under their banks and its clock is built as a

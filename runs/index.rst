@@ -1496,6 +1496,61 @@ at FF.
      - not read
      - not read
      - `Fourteenth pass: the fence rows' clock nets, the top's ECO route`_
+   * - TE12
+     - arc_top
+     - ``make top-finish`` on ``71ff8cf`` with F11's views: the ECO's timing pass (748 splits, 2,132 cells); its route of the changed nets stopped on DRT-1231, and the retry held 6,529 violations from the 5th to the 15th iteration, so the stage was stopped
+     - -163.0 (extracted, before the ECO)
+     - -6,555.6 (extracted, before the ECO)
+     - -45.0 (FF, before the ECO)
+     - 0
+     - 6,529 (router, 15th iteration)
+     - not read
+     - not read
+     - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
+   * - TE13
+     - arc_top
+     - ``make top-finish`` on ``705e3e0``: the timing pass with the whole route on the ECO's guides (2,132 cells), no violation, 2,252 s
+     - -336.0 (its route's extraction)
+     - not read
+     - -4.9 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
+   * - TE14, TF5
+     - arc_top
+     - the slew pass (three rounds, 1,131 cells) and the finish; the first finished top of the current RTL; sign-off ST4 fails
+     - -179.8
+     - -3,049.9
+     - -0.4 (FF)
+     - 0
+     - 0 (router); 4 M6 spacing (sign-off)
+     - 47,948 (finish, without fill and taps)
+     - 8,639.8 (sign-off ST4)
+     - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
+   * - TE15x
+     - arc_top
+     - trial: the timing pass removing the crossing chains' buffers; stopped on GRT-0703 in the removal
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
+   * - TE16x
+     - arc_top
+     - trial: the timing pass moving the 16 crossing chains' buffers to the channels' mouths (``f18a709``), whole route with no violation
+     - -52.9 (its route's extraction)
+     - not read
+     - -2.6 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1552,3 +1607,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: thirteenth_pass.rst
 
 .. include:: fourteenth_pass.rst
+
+.. include:: fifteenth_pass.rst
