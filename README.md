@@ -35,7 +35,8 @@ review or a failing test, and each one is recorded in `runs/`.
 
 * The bank of this RTL is signed off: run F11 (flow of `61ab7f6`, with soft
   placement blockages over its memory pairs' channels) passed S14, and S15
-  passed again with SIGNOFF PASS on the bench of `829a221`. Its scan flush, reset simulation and margin check pass on F11.
+  passed again with SIGNOFF PASS on the bench of `829a221`. Its scan flush,
+  reset simulation and margin check pass on F11.
 * The top of this RTL has one finished run, TF5 (flow of `705e3e0` through
   `make` on F11's views, fifteenth pass), and its sign-off ST4 ended SIGNOFF
   FAIL (`runs/signoff.rst`). Its open items stand in `signoff/pending` with their
@@ -107,9 +108,9 @@ both levels, and the coverage and mutant checks pass), the constraints of both
 modes, the bank's outline for a top of 1:1.6 with its check, the bank's grid
 within its 1.0% share, the layer RC table's generator and the stage margins'
 derivation, the flow guide (`doc/flow.rst`), the hand-off views of both levels
-through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `a379584` with an empty HOME,
-985 s of steps, 16.5 minutes in all beside the top's ECO run; later commits change
-only the README and the run records).
+through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `a379584`
+with an empty HOME, 985 s of steps, 16.5 minutes in all beside the top's ECO run;
+later commits change only the README and the run records).
 
 Closed at the bank, on the current RTL: run F11 passed sign-off S14 with SIGNOFF
 PASS, and S15 passed again on the current bench; the project's scan flush, reset
