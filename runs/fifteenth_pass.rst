@@ -292,7 +292,10 @@ Open after this pass
   (145 endpoints; -179.8 ps with the bank's SS view), hold -8.6 ps at SS and
   -18.7 ps at FF (1,903 endpoints, most of them from banks 0 to 3 into the
   top, where the bank's FF view reads +5.0 ps), and 2,939 (SS) and 4,097 (FF)
-  boundary pair checks over 15 ps. Why the FF view reads the south row's output
-  paths about 23 ps better than flat timing was not traced.
+  boundary pair checks over 15 ps. The worst hold path runs from bank 0's
+  ``answer_data[65]`` register, clocked at 464.4 ps at FF behind the bank's
+  answer data clock gate, to column 0's answer FIFO entry, clocked at 541.6 ps.
+  Why the FF view reads the south row's output paths about 23 ps better than
+  flat timing was not traced.
 * The RC table still misses the 95th-percentile limit on every layer at both
   levels.
