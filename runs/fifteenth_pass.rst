@@ -155,9 +155,22 @@ which was stopped after it had read the timing pass's extraction, gives:
      - +20.6; -2.6
      - 427
 
-The change went into the flow (``f18a709``), and ``make top-finish`` started
-the top's ECO again on it when ST4 had ended; its timing pass, slew pass and
-finish were running when this pass landed.
+The change went into the flow (``f18a709``), and ``make top-finish`` ran the
+top's ECO again on it when ST4 had ended. Its timing pass TE17 (3,223 s beside
+the other runs) repeated TE16x's figures at eight threads: 16 chains, 100
+buffers moved, -52.9 ps of setup at SS and -2.6 ps of hold at FF on its route's
+extraction, 427 signal nets over 225 ps. Its slew pass TE18 split 566 nets in
+its first round and rerouted 574, and that round's route of the changed nets
+stopped on ``DRT-1231`` at the same pin as TE12's
+(``g_column[1].u_column.u_answer_fifo.entry[270]$_DFF_P_/SE``) with 3,266
+violations at 60% of its first iteration. Its retry had not reached its fifth
+iteration after 27 minutes, and the stage was stopped there, so TE18 and a
+finish of this flow do not exist; ``eco.odb`` in ``build/`` is TE17's, and
+``eco_slew.odb`` and the ``final`` files are still TE14's and TF5's. The slew
+pass keeps the ECO's shared route of the changed nets, whose recovery at the top
+is a whole new global route that overflowed in TE11; the top's whole route on
+the ECO's guides serves its timing pass only, since ``flow/arc_top/eco_steps.tcl``
+is read by that pass alone.
 
 The top's sign-off ST4 on TF5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,9 +287,12 @@ Open after this pass
   with their figures and causes: setup -179.8 ps at SS, hold -0.5 ps at FF on
   the port ``replay_ready``, 163 slow pins, 4 M6 spacing markers on the clock
   trunk, and the margin check.
-* The top's ECO with the chains' one crossing (``f18a709``) ran as trial TE16x
-  only up to its timing pass's extraction; through ``make`` it was running when
-  this pass landed, and its slew pass, finish and sign-off follow.
+* The top's ECO with the chains' one crossing (``f18a709``) ran through its
+  timing pass (TE17, as TE16x); its slew pass TE18 stopped on ``DRT-1231`` in
+  its first round's route and was stopped. The slew pass needs the whole route
+  on the ECO's guides that the timing pass has, which means a change to the
+  ECO's shared script and so a new run of the bank's ECO; then the finish and
+  sign-off of the top follow.
 * The port ``verdict_ready`` misses setup into the merge's buffer registers,
   which the tree clocks about 140 ps earlier than the registers that the port's
   budget counts from; the tree's placement of the merge's clock was not changed.

@@ -1551,6 +1551,17 @@ at FF.
      - not read
      - not read
      - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
+   * - TE17, TE18
+     - arc_top
+     - ``make top-finish`` on ``f18a709``: the timing pass as TE16x (3,223 s); the slew pass's first round stopped on DRT-1231 with 3,266 violations at 60% of its first iteration, and its retry was stopped after 27 minutes
+     - -52.9 (TE17's route's extraction)
+     - not read
+     - -2.6 (FF)
+     - 0
+     - 3,266 (router, first iteration of TE18's first round)
+     - not read
+     - not read
+     - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.

@@ -47,10 +47,12 @@ review or a failing test, and each one is recorded in `runs/`.
   markers on the clock trunk, and the margin check. The gate-level runs failed
   on the bench's clock start, which the bench has mended (`829a221`: a sign-off
   run of the bench and gate-level checks alone then passed on TF5's netlists).
-* Since TF5 the top's ECO gives each such chain one crossing (`f18a709`); trial
-  TE16x read -52.9 ps of setup at SS on its route's extraction, against
-  -336.0 ps on TE13. `make top-finish` on that flow was running when this pass
-  landed; its finish and sign-off have not run.
+* Since TF5 the top's ECO gives each such chain one crossing (`f18a709`): its
+  timing pass through `make` (TE17, as trial TE16x) read -52.9 ps of setup at
+  SS on its route's extraction, against -336.0 ps on TE13. Its slew pass TE18
+  stopped on `DRT-1231` in its first round's route of the changed nets and was
+  stopped, so that flow has no finish and no sign-off; the slew pass still uses
+  the ECO's shared route, whose recovery at the top overflows.
 
 The run records are in `runs/` (`runs/index.rst`; the last pass in
 `runs/fifteenth_pass.rst`), the open items of sign-off in `signoff/pending`, and
@@ -65,7 +67,7 @@ rows, and the top's logic in the band south of the banks.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +16.3 ps setup at SS after extraction | run F11, sign-off S14 |
-| Core clock, top | 1.0 GHz at SS | -179.8 ps at SS after extraction (TNS -3,089 ps, 222 endpoints), open; through `make`: +109.6 ps at placement (margin 115 ps; `make figures` reads +58.5 ps there on the bank's final views), +6.4 ps after the tree (figures: +1.8 ps), -57.7 ps at global route, -163.0 ps on the detailed route's extraction before the ECO; trial TE16x with the chains' one crossing: -52.9 ps after the ECO's timing pass | runs T12, TC22, TG27, TR16, TE13, TE14, TF5, sign-off ST4; trial TE16x |
+| Core clock, top | 1.0 GHz at SS | -179.8 ps at SS after extraction (TNS -3,089 ps, 222 endpoints), open; through `make`: +109.6 ps at placement (margin 115 ps; `make figures` reads +58.5 ps there on the bank's final views), +6.4 ps after the tree (figures: +1.8 ps), -57.7 ps at global route, -163.0 ps on the detailed route's extraction before the ECO; TE17 (and trial TE16x) with the chains' one crossing: -52.9 ps after the ECO's timing pass, whose slew pass TE18 stopped | runs T12, TC22, TG27, TR16, TE13, TE14, TF5, sign-off ST4; TE17 and trial TE16x |
 | Hold | no miss at SS or FF | bank +19.4 ps (SS), +5.0 ps (FF); top +18.5 ps (SS) and -0.5 ps (FF, one port path), open | run F11, sign-off S14; run TF5, sign-off ST4 |
 | Lookup latency | at most 10 cycles | 10 cycles | sign-off S14, ST4, bench `test=latency` |
 | Request rate | at least 0.99 a cycle | 1.0 | sign-off S14, ST4, bench `test=workload` |
@@ -110,7 +112,8 @@ within its 1.0% share, the layer RC table's generator and the stage margins'
 derivation, the flow guide (`doc/flow.rst`), the hand-off views of both levels
 through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `a379584`
 with an empty HOME, 985 s of steps, 16.5 minutes in all beside the top's ECO run;
-later commits change only the README and the run records).
+later commits change only the README, the run records and the text of one
+pending row).
 
 Closed at the bank, on the current RTL: run F11 passed sign-off S14 with SIGNOFF
 PASS, and S15 passed again on the current bench; the project's scan flush, reset
@@ -121,8 +124,10 @@ Open, at the top of the current RTL (run TF5, sign-off ST4; each item in
 
 * Setup, -179.8 ps at SS. The worst paths are repeater chains into the north
   row's banks that cross the south row two or three times; the ECO's timing
-  pass now unfolds them (`f18a709`, trial TE16x: -52.9 ps), and the finish and
-  sign-off of that flow have not run. The port `verdict_ready` misses by up to
+  pass now unfolds them (`f18a709`, TE17: -52.9 ps), but its slew pass stopped
+  on `DRT-1231` (TE18), so that flow has no finish or sign-off yet. The slew
+  pass needs the timing pass's whole route on the ECO's guides, a change to
+  the shared ECO script that also reruns the bank's ECO. The port `verdict_ready` misses by up to
   30.8 ps into the merge's buffer registers, which the tree clocks earlier than
   the registers that the port's budget counts from; its cause in the tree is
   not mended.
@@ -179,10 +184,10 @@ Known weaknesses:
   to the machine that made it.
 * The router's pin access on a routed block loses the only access point of some
   scan flops' SE and SI pins (DRT-1231) on cells that the ECO did not touch: at the
-  bank in runs E23 to E30, at the top in TE3x, TE10, TE11 and TE12. The top's
-  timing pass therefore routes the whole block again on the ECO's guides, its
-  clock trunk included (about 12 minutes in TE13); the bank keeps the route of
-  the changed nets.
+  bank in runs E23 to E30, at the top in TE3x, TE10, TE11, TE12 and TE18. The
+  top's timing pass therefore routes the whole block again on the ECO's guides,
+  its clock trunk included (about 12 minutes in TE13); the bank and the top's
+  slew pass keep the route of the changed nets, which stopped TE18.
 * The ECO's clock pass loads TT alone; its timing and slew passes judge setup at SS
   and hold at SS and FF.
 * The ECO's column balance times its changes on placement estimates of the
