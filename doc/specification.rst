@@ -1448,7 +1448,12 @@ runs are named below, and *Design review* gives the case that each covers.
        node's assertion that its holding word changes only at a capture runs in
        every RTL run.
    * - ``test=ring_reset``
-     - Ring reset alone in mid-traffic, and a frame in the first cycle after it
+     - Ring reset alone in mid-traffic, a frame in the first cycle after it, and a
+       read of every node's addresses past its last counter, which read 0. Every
+       run holds each frame that reads no counter to the round trip of exactly 9
+       ``ring_clk`` cycles; ``tests/faults/ring_last_counter.patch``, which makes
+       the first address past the last counter a counter, fails ``test=ring_reset``
+       (sign-off's ``faults`` check, also run in CI)
    * - ``test=close``
      - CLOSE with and without open entries, and a restart at a new PSN with
        acknowledgments up to the CLOSE and after its verdict

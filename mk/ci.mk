@@ -53,8 +53,10 @@ ci-tech:
 ci-bench-bank:
 	signoff run signoff/arc_bank.toml --only $(CI_CHECKS) -j $(CI_JOBS_BENCH_BANK) --out $(CI_OUT)/arc_bank.bench
 
+# The top's step also plants the bench's faults (signoff/arc_top.toml); the
+# bank's fault needs a placed bank, which CI does not build.
 ci-bench-top:
-	signoff run signoff/arc_top.toml --only $(CI_CHECKS) -j $(CI_JOBS_BENCH_TOP) --out $(CI_OUT)/arc_top.bench
+	signoff run signoff/arc_top.toml --only $(CI_CHECKS),faults -j $(CI_JOBS_BENCH_TOP) --out $(CI_OUT)/arc_top.bench
 
 # Constraints of each level before routing
 ci-early-bank:

@@ -84,6 +84,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after global placement. The RTL uses scan_enable only as the test enable of its clock gates."
 
+# Faults of the bench
+# The bench holds every frame that reads no counter to the 9-cycle round trip
+# and reads each node's addresses past its last counter.
+[[fault]]
+name = "ring_last_counter"
+patch = "tests/faults/ring_last_counter.patch"
+fails = "bench"
+
 # Crossings
 [[crossing]]
 scheme = "reset"

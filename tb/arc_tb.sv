@@ -807,6 +807,7 @@ module arc_tb;
   ring_frame_t ring_sent;
   ring_frame_t ring_back;
   int          ring_wait = 0;
+  int          ring_round_trip = 0;
 
   int ring_reset_edges = 0;
   bit ring_started = 0;
@@ -839,6 +840,7 @@ module arc_tb;
       end
       else begin
         ring_back = ring_out_data;
+        ring_round_trip = ring_wait;
         ring_busy = 0;
         ring_done = 1;
       end
@@ -892,6 +894,11 @@ module arc_tb;
       fail($sformatf("ring frame %010h came back as %010h", ring_sent, ring_back));
     if ((write || target > 8) && ring_back.data != ring_sent.data)
       fail($sformatf("ring frame %010h came back with data %08h", ring_sent, ring_back.data));
+    // A frame that reads no counter is held by no node (Interface, section Register ring)
+    if (!ring_reads_counter(ring_sent.write, ring_sent.target, ring_sent.address) &&
+        ring_round_trip != RING_RETURN_EARLIEST)
+      fail($sformatf("ring frame %010h reads no counter and returned after %0d ring_clk cycles, expected exactly %0d",
+                     ring_sent, ring_round_trip, RING_RETURN_EARLIEST));
   endtask
 
   task automatic ring_read(int target, int address, output logic [31:0] value);
@@ -2282,6 +2289,15 @@ module arc_tb;
     ring_write(ring_target_of_bank(3), BANK_STATUS, 32'd1);
     ring_expect(ring_target_of_bank(3), BANK_STATUS, 32'd0, "state_lost after a write of 1");
     ring_expect(ring_target_of_bank(2), BANK_STATUS, 32'd1, "state_lost of another bank");
+
+    // The addresses past each node's last counter read 0 and hold no frame, so
+    // ring_access sees each of them back in exactly 9 cycles
+    $display("ring_reset: the addresses past the last counter read 0 in the 9-cycle round trip");
+    for (int b = 0; b < BANKS; b++)
+      for (int address = BANK_OVERDUE + 1; address < 8; address++)
+        ring_expect(ring_target_of_bank(b), address, 32'd0, $sformatf("bank %0d register %0d", b, address));
+    for (int address = TOP_ACKNOWLEDGMENTS + 1; address < 8; address++)
+      ring_expect(0, address, 32'd0, $sformatf("top register %0d", address));
     ring_access(0, 12, 5, 32'h12345678, value);
     ring_reset_edges_exact();
     stop_workload();

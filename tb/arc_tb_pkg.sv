@@ -128,6 +128,17 @@ package arc_tb_pkg;
     endcase
   endfunction
 
+  // Whether a node holds a frame for the handshake with clk: a read that a node
+  // performs at one of its counter addresses (Interface, section Register ring). Every
+  // other frame takes exactly the 9-cycle round trip.
+  function automatic bit ring_reads_counter(bit write, logic [3:0] target, logic [2:0] address);
+    if (write || target > 4'd8)
+      return 0;
+    if (target == 4'd0)
+      return address >= 3'(TOP_REQUESTS) && address <= 3'(TOP_ACKNOWLEDGMENTS);
+    return address >= 3'(BANK_HITS) && address <= 3'(BANK_OVERDUE);
+  endfunction
+
   // Target field of a frame on its way back
   function automatic logic [3:0] returned_target(logic [3:0] target);
     if (target <= 4'd8)
