@@ -145,8 +145,9 @@ run.
        (its width and spacing are set where the rule is made: on ASAP7's M6 and
        M7 a wire wider than the minimum must be an odd multiple of it and needs
        72 nm of spacing), ``early_registers`` (registers hung on a clock-gate
-       strip rather than a leaf, for a register whose output feeds clock-gate
-       enables across the level),
+       strip rather than a leaf, and moved beside the driver of the net that
+       they hang on, for a register whose output feeds clock-gate enables across
+       the level),
        ``global_route_adjustments``, ``channel_adjustments`` (the global router's
        capacity on some layers in the channels beside hardened blocks, which the
        route stage and the routed ECO apply; a layer with supply wires in a

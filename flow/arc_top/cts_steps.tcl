@@ -1389,6 +1389,11 @@ proc report_columns {path banks insertion {parasitics -placement}} {
 # gates need. Among the nets of the gate tree that arrive within
 # early_register_window ps before the target, the one whose driver is nearest
 # the register is taken; with none in that window, the latest before it.
+# The register then moves beside that net's driver, and the legalizer after
+# the tree places it. Those nets are upper nets of the gate tree, each driving
+# up to 13 leaf buffers: left where placement put it, the core reset register
+# of run TC23 hung 84.6 um from its driver, where the placement estimate read
+# 74.3 ps at its clock pin at TT, over sign-off's 60 ps.
 set early_register_window 30.0
 proc hang_early_registers {clock} {
     global level early_register_window
@@ -1493,14 +1498,20 @@ proc hang_early_registers {clock} {
         lassign $chosen net arrival distance
         $iterm disconnect
         $iterm connect $net
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $driver_x $driver_y
         # The arrivals are read only after a timing update (trial TC13x
         # found none at the moved pin without one)
         estimate_parasitics -placement
         sta::worst_slack_cmd max
         set after [pin_arrival $pin $clock]
-        puts [format "flow: %s register %s hung on %s in column %d's gate tree (%d nets), %.1f um from its driver: %.1f ps at SS and %.1f ps at FF, from %.1f and %.1f on its leaf; the earliest column's gates at %.1f ps at SS, its own column's at %.1f" \
-            $clock $name [$net getName] $column [llength $candidates] $distance [dict get $after SS] [dict get $after FF] \
-            [dict get $before SS] [dict get $before FF] $target [dict get $gate_means $column]]
+        set clock_vertex [lindex [$pin vertices] 0]
+        set clock_slew [expr {max([$clock_vertex slew rise max], [$clock_vertex slew fall max]) * 1e12}]
+        puts [format "flow: %s register %s hung on %s in column %d's gate tree (%d nets) and moved %.1f um to beside its driver %s: %.1f ps at SS and %.1f ps at FF, from %.1f and %.1f on its leaf, clock edge %.1f ps at SS; the earliest column's gates at %.1f ps at SS, its own column's at %.1f" \
+            $clock $name [$net getName] $column [llength $candidates] $distance [$driver getName] [dict get $after SS] [dict get $after FF] \
+            [dict get $before SS] [dict get $before FF] $clock_slew $target [dict get $gate_means $column]]
     }
 }
 
