@@ -1562,6 +1562,39 @@ at FF.
      - not read
      - not read
      - `Fifteenth pass: the top's ECO route, its crossing chains, and its first sign-off on the current RTL`_
+   * - B19, C24, G32, R22, E62, E63, E64, F12
+     - arc_bank
+     - ``make`` from an empty ``build/`` on ``09592fc``: the bank again, repeating F11's figures
+     - +16.3
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 30,499 (finish, ``make figures``)
+     - not read
+     - `Sixteenth pass: the ring node's round trip in the bench, and the core reset register's clock pin`_
+   * - T13, TC23, TG28, TR17, TE19
+     - arc_top
+     - ``make`` from an empty ``build/`` on ``09592fc`` with F12's views; the core reset register hung 84.6 um from its driver (153.5 ps at TT on TR17's extraction); stopped in the timing pass
+     - -39.9 (global route; +106.6 at placement, +16.1 after the tree)
+     - -3,116.0 (global route)
+     - -34.4 (FF, global route)
+     - 0
+     - 0
+     - not read
+     - not read
+     - `Sixteenth pass: the ring node's round trip in the bench, and the core reset register's clock pin`_
+   * - TC24, TG29, TR18, TE20, TE21, TE22, TF6
+     - arc_top
+     - ``make top-finish`` on ``098d6b0``: the register beside its driver; timing pass (1,354 cells) and slew pass (three rounds, 302 cells) routed with no stop; sign-off ST5 open on setup and signal slew, clocks passing
+     - -27.9 (+18.0 after the tree, -23.5 at global route)
+     - -166.4 (flow); -171.8 (sign-off)
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 46,356 (finish, without fill and taps)
+     - not read
+     - `Sixteenth pass: the ring node's round trip in the bench, and the core reset register's clock pin`_
 
 Hold is judged only after the clock tree, so the negative hold figures above are
 expected at placement: they are input-port paths that the clock-tree stage repairs.
@@ -1620,3 +1653,5 @@ From BH1 on, the bank's placement repairs them itself.
 .. include:: fourteenth_pass.rst
 
 .. include:: fifteenth_pass.rst
+
+.. include:: sixteenth_pass.rst

@@ -530,3 +530,41 @@ again, 41 minutes beside other runs (excerpt)::
 Its figures are S14's but for the power, 62.251 mW against 62.195 mW, since the
 bench's activity moved with its clock start; the mutant check names the same
 two survivors, 90 and 96.
+
+ST5, top, run TF6
+~~~~~~~~~~~~~~~~~
+
+ST5 ran ``signoff run signoff/arc_top.toml -j 12 --record`` on the top of run
+TF6 (sixteenth pass: RTL of ``2bf9833``, flow of ``098d6b0`` through ``make`` on
+F12's views), 42 minutes beside other runs, after ``make bump-plan-check``
+(excerpt)::
+
+    PASS  gatesim      24 of 24 items passed, 486 s
+    PASS  lvs          7 of 7 items passed, 840 s
+    PASS  mutants      2 of 2 items passed, 1017 s
+    OPEN  electrical   13 of 19 items passed, 1019 s
+            fail slew/func/SS: 38 pins over; worst slew_split_3026123/A 0.5837 ns (at most 0.25), slew_split_34126434/A 0.4785 ns (at most 0.25) [open: ...]
+    FAIL  slack        35 of 37 items passed, 1022 s
+            fail pending/hold/*: nothing fails under the pending row arc_top:slack:hold/*: remove the row
+            fail setup/func/SS: -0.027914 ns (at least 0), g_column[4].u_column.u_insert_credits.count[1]$_SDFFE_PN1P_/QN to g_column[4].u_column.u_insert_gate.u_cell_copy11/ENA; 15 of 29041 endpoints miss, by 0.1718 ns in all [open: ...]
+    PASS  ir           2 of 2 items passed, 1310 s
+    PASS  clocks       16 of 16 items passed, 1514 s
+    FAIL  routing      6 of 7 items passed, 1847 s
+            fail pending/*: nothing fails under the pending row arc_top:routing:*: remove the row
+    PASS  drc          3 of 3 items passed, 2311 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail arc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  faults       1 of 1 items passed, 199 s
+    SIGNOFF FAIL arc_top (not signed off): 26 passed; failed: routing, slack, levels; open: electrical; not applicable: frozen, antenna, rebuilt, record
+
+The clocks check passed, so the clock slew at TT that a clean build of
+``09592fc`` failed (157.99 ps on the core reset register's clock pin) is met
+on TF6, as are hold (+0.8 ps at FF) and routing. Setup misses by 27.9 ps at SS
+on 15 endpoints and 38 pins are over the slew limit, both on their pending rows
+(with the figures of this run since). Three failures were of the project's
+records, not of the layout: the pending rows of the top's hold and routing,
+which held ST4's misses, had nothing under them, and were removed; and the
+levels check found no sign-off run of the bank on this machine's ``build/``,
+which a clean build lacks until the bank's own sign-off runs (``make signoff``
+runs it first). For the same reason the power, 11.19 mW, counts the top's own
+cells alone: a bank counts with its own run's power, and there was none.

@@ -11,11 +11,12 @@ in-flight table, a per-source RETRY fence and a register-ring node. It is design
 for 1.0 GHz in the ASAP7 kit and one request per cycle. The bank of the current
 RTL (commit `2bf9833`'s, which mended the ring node's holding word) is signed off:
 run F11 passed sign-off S14 with SIGNOFF PASS (setup +16.3 ps, hold +5.0 ps), and
-S15 passed again on the current bench. The top of this RTL is not signed off: its
-first finished run, TF5, failed sign-off ST4 on setup (-179.8 ps at SS), hold
-(-0.5 ps at FF on one port path), 163 slow pins, four M6 spacing markers on the
-clock trunk, and its gate-level runs, which failed on the bench's clock start
-(since mended in the bench). The design as a whole is not signed off.
+S15 passed again on the current bench. The top of this RTL is not signed off:
+its current run, TF6 (a clean build through `make`, sixteenth pass), misses
+setup by 27.9 ps at SS on 15 endpoints and has 38 pins over the slew limit,
+both in `signoff/pending`, in its sign-off ST5; its clock slew, hold, routing,
+LVS, DRC and gate-level checks pass there. The design as a whole is not signed
+off.
 
 <img src="runs/arc_bank_final_f11.png" width="300" alt="arc_bank finished, run F11">
 
@@ -37,69 +38,79 @@ review or a failing test, and each one is recorded in `runs/`.
   placement blockages over its memory pairs' channels) passed S14, and S15
   passed again with SIGNOFF PASS on the bench of `829a221`. Its scan flush,
   reset simulation and margin check pass on F11.
-* The top of this RTL has one finished run, TF5 (flow of `705e3e0` through
-  `make` on F11's views, fifteenth pass), and its sign-off ST4 ended SIGNOFF
-  FAIL (`runs/signoff.rst`). Its open items stand in `signoff/pending` with their
-  figures and causes: setup -179.8 ps at SS (the worst six are repeater chains
-  into the north row of banks that cross the south row two or three times, 200
-  more are the port `verdict_ready` into the merge's buffer registers), hold
-  -0.5 ps at FF on one port path, 163 pins over the slew limit, four M6 spacing
-  markers on the clock trunk, and the margin check. The gate-level runs failed
-  on the bench's clock start, which the bench has mended (`829a221`: a sign-off
-  run of the bench and gate-level checks alone then passed on TF5's netlists).
-* Since TF5 the top's ECO gives each such chain one crossing (`f18a709`): its
-  timing pass through `make` (TE17, as trial TE16x) read -52.9 ps of setup at
-  SS on its route's extraction, against -336.0 ps on TE13. Its slew pass TE18
-  stopped on `DRT-1231` in its first round's route of the changed nets and was
-  stopped, so that flow has no finish and no sign-off; the slew pass still uses
-  the ECO's shared route, whose recovery at the top overflows.
+* The bank's build from an empty `build/` in the sixteenth pass (B19 to F12,
+  flow of `09592fc`) repeats F11's timing (+16.3 ps setup at SS, +5.0 ps hold
+  at FF).
+* The top's current run is TF6 (flow of `098d6b0` through `make` on F12's views,
+  sixteenth pass). Its sign-off ST5 (`runs/signoff.rst`) finds setup
+  -27.9 ps at SS on 15 endpoints (column 4's insert-credit counter into its
+  insert gate's enables, the port `verdict_ready` into the merge's buffer
+  registers, and column 7's request-credit counter into its request gate's
+  enables) and 38 pins over the slew limit, each in `signoff/pending` with its
+  figure and cause. Its clock slew, hold, routing, LVS, DRC, gate-level runs,
+  bench, mutants and faults checks pass. ST5 itself ended SIGNOFF FAIL on the
+  project's records: two pending rows of ST4's misses had nothing under them
+  (since removed), and this build had no sign-off run of the bank for the
+  levels check, which `make signoff` runs first.
+* A clean build of `09592fc` failed sign-off's clock slew at TT on the core
+  reset register's clock pin (158 ps against 60). The tree hung that register
+  on an upper net of its column's gate tree 84.6 um from the net's driver
+  (TC23; 153.5 ps at TT on its route's extraction); the tree stage now moves
+  it beside that driver (`098d6b0`; 37.5 ps after TF6's timing pass).
+* A ring node whose first address past its last counter is taken for a
+  counter passed every test, since such a read still returns 0; the bench now
+  holds every frame that reads no counter to the interface's round trip of
+  exactly 9 cycles and reads those addresses, and the fault is planted by
+  sign-off's `faults` check of the top, in CI too (`df2e3a0`).
 
 The run records are in `runs/` (`runs/index.rst`; the last pass in
-`runs/fifteenth_pass.rst`), the open items of sign-off in `signoff/pending`, and
+`runs/sixteenth_pass.rst`), the open items of sign-off in `signoff/pending`, and
 the figures of each sign-off run in `runs/signoff.csv`.
 
-<img src="runs/arc_top_final.png" width="400" alt="arc_top finished, run TF5">
+<img src="runs/arc_top_final.png" width="400" alt="arc_top finished, run TF6">
 
-The picture shows the finished top of run TF5 without its fill and tap cells:
+The picture shows the finished top of run TF6 without its fill and tap cells:
 the eight banks in two rows (their abstracts hatched), the channel between the
 rows, and the top's logic in the band south of the banks.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.0 GHz at SS, 0.63 V, 100 C | +16.3 ps setup at SS after extraction | run F11, sign-off S14 |
-| Core clock, top | 1.0 GHz at SS | -179.8 ps at SS after extraction (TNS -3,089 ps, 222 endpoints), open; through `make`: +109.6 ps at placement (margin 115 ps; `make figures` reads +58.5 ps there on the bank's final views), +6.4 ps after the tree (figures: +1.8 ps), -57.7 ps at global route, -163.0 ps on the detailed route's extraction before the ECO; TE17 (and trial TE16x) with the chains' one crossing: -52.9 ps after the ECO's timing pass, whose slew pass TE18 stopped | runs T12, TC22, TG27, TR16, TE13, TE14, TF5, sign-off ST4; TE17 and trial TE16x |
-| Hold | no miss at SS or FF | bank +19.4 ps (SS), +5.0 ps (FF); top +18.5 ps (SS) and -0.5 ps (FF, one port path), open | run F11, sign-off S14; run TF5, sign-off ST4 |
-| Lookup latency | at most 10 cycles | 10 cycles | sign-off S14, ST4, bench `test=latency` |
-| Request rate | at least 0.99 a cycle | 1.0 | sign-off S14, ST4, bench `test=workload` |
+| Core clock, top | 1.0 GHz at SS | -27.9 ps at SS after extraction (TNS -171.8 ps, 15 endpoints), open; through `make`: +106.6 ps at placement (margin 115 ps; `make figures` reads +67.1 ps there on the bank's final views), +18.0 ps after the tree, -23.5 ps at global route, -16.0 ps on the detailed route's extraction before the ECO, -13.1 ps after its timing pass, -27.9 ps after its slew pass | runs T13, TC24, TG29, TR18, TE21, TE22, TF6, sign-off ST5 |
+| Hold | no miss at SS or FF | bank +19.4 ps (SS), +5.0 ps (FF); top +13.9 ps (SS), +0.8 ps (FF) | run F11, sign-off S14; run TF6, sign-off ST5 |
+| Lookup latency | at most 10 cycles | 10 cycles | sign-off S14, ST5, bench `test=latency` |
+| Request rate | at least 0.99 a cycle | 1.0 | sign-off S14, ST5, bench `test=workload` |
 | New atomics per bank | depth/64 with a 64-cycle round trip: 0.50 a cycle at the depth of 32 | 0.4174 a cycle, missed: an in-flight entry serves one atomic every 75 cycles at best, so a depth of 32 gives at most 0.43 (in `signoff/pending`) | `make bank-rate` (bench run `test=bank_rate`) on `244b03c` |
-| Cells | about 24,000 a bank, 207,000 in all | synthesized 23,645 a bank and 30,668 top (219,828 in all); finished 30,499 a bank and 47,948 top (291,940 in all), without fill and taps | sign-off S14, ST4; `make figures` on F11 and TF5 |
-| SRAM macros | 72 | 72 | runs F11, TF5 |
-| SLVT share | at most 32% | bank 0.32%, top 3.90% of its own cells, 0.91% in all | `make figures` on F11 and TF5 |
+| Cells | about 24,000 a bank, 207,000 in all | synthesized 23,645 a bank and 30,668 top (219,828 in all); finished 30,499 a bank and 46,356 top (290,348 in all), without fill and taps | sign-off S14, ST5; `make figures` on F12 and TF6 |
+| SRAM macros | 72 | 72 | runs F12, TF6 |
+| SLVT share | at most 32% | bank 0.32%, top 3.49% of its own cells, 0.83% in all | `make figures` on F12 and TF6 |
 | Bank utilization | 54% at start | 60.9% (cells and macros over core), 49.1% (cells over rows) | `make figures` on F11 |
 | Outline | about 1:1.6; bank at most 18,600 um2, top 205,000 um2 | top 567.216 x 352.080 um (1:1.611, 199,705 um2); bank 130.896 x 138.240 um (18,095 um2) | sign-off ST4, S14 |
-| Channels | at most 12 um | 11.664 um and 10.8 um | runs TM1, TF5 |
+| Channels | at most 12 um | 11.664 um and 10.8 um | runs TM1, TF6 |
 | Global-route overflow | 0 | bank 0; top 0 | runs G31, TG27 |
-| LVS, DRC | no short or open, no violation | bank passes; top passes LVS and DRC, but the routing check finds 4 M6 spacing markers on the clock trunk's net, open | sign-off S14, ST4 |
-| Boundary skew | at most 15 ps | 2,939 (SS) and 4,097 (FF) top-bank register pair checks over the limit, open; flat timing also reads setup -223.1 ps at SS (145 endpoints) and hold -18.7 ps at FF on 1,903 endpoints, mostly banks 0 to 3 into the top, where the banks' FF views read +5.0 ps, open | `make flat-timing` on F11 and TF5 |
-| Clock slew at registers | at most 60 ps at TT | both levels pass | sign-off S14, ST4 |
-| Port-register skew | at most 50 ps | both levels pass | sign-off S14, ST4 |
+| LVS, DRC | no short or open, no violation | both levels pass | sign-off S14, ST5 |
+| Boundary skew | at most 15 ps | 2,243 (SS) and 1,958 (FF) top-bank register pair checks over the limit, open; flat timing also reads setup -27.9 ps at SS (14 endpoints) and hold -20.6 ps at FF on 1,753 endpoints from banks 0 to 3 into the top, where the bank's FF view reads +2.7 ps or more, open | `make flat-timing` on F12 and TF6 |
+| Clock slew at registers | at most 60 ps at TT | both levels pass | sign-off S14, ST5 |
+| Port-register skew | at most 50 ps | both levels pass | sign-off S14, ST5 |
 | Insertion at the bank's port registers | reported at SS and FF | 297.3 to 374.9 ps at SS, 181.6 to 248.8 ps at FF | `make figures` on F11 |
-| Slew, signal pins | at most 250 ps | bank passes; top 163 pins over at SS (154 at TT, 144 at FF), the worst 755.3 ps, open | sign-off S14, ST4 |
-| Static IR drop | 1.0% bank, 1.5% top | both levels pass | sign-off S14, ST4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | both levels pass the check | sign-off S14, ST4 |
-| Coverage | 90% of lines and branches | both levels pass the check | sign-off S14, ST4 |
-| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5: bank medians -12.7% (M6) to +3.8%, 95th percentiles 33.2% to 59.1%; top medians -15.3% to +62.4% (M7), 95th percentiles 33.5% to 93.8%, open | `make figures` on F11 and TF5 |
-| Margin check | no late surprise after extraction | bank passes (derived 95, 100 and 5 ps against the table's 90, 35 and 20 ps); top fails: 85 endpoints fail at the finish and 84 of them showed positive slack less the margin at placement or after the tree (derived 100, 65 and 40 ps against the table's 115, 55 and 35 ps), open | `make figures` on F11 and TF5 |
-| Scan shift flush | every bit through every chain of the final netlists | bank passes (5 chains, 8,197 bits); top passes (6 chains, 76,411 bits) | `make scan-flush` on F11 and TF5 |
-| Reset | no control output or valid bit unknown after reset | bank passes; top passes (13,747 signals in 18 groups known from cycle 56) | `make reset-sim` on F11 and TF5 |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S14, and S15 on the current bench); top SIGNOFF FAIL (ST4: setup, hold, routing and, on the old bench, gate-level runs; slew open), open | `runs/signoff.rst` |
+| Slew, signal pins | at most 250 ps | bank passes; top 38 pins over at SS (35 at TT and FF), the worst 583.7 ps, open | sign-off S14, ST5 |
+| Static IR drop | 1.0% bank, 1.5% top | both levels pass | sign-off S14, ST5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | both levels pass the check | sign-off S14, ST5 |
+| Coverage | 90% of lines and branches | both levels pass the check | sign-off S14, ST5 |
+| RC correlation | median 5%, 95th percentile 15% | per layer on wires over 20 um, table fitted on F5: bank medians -12.7% (M6) to +3.8%, 95th percentiles 33.2% to 59.1% (F11); top medians -14.5% (M6) to +60.3% (M7), 95th percentiles 32.7% to 92.1%, open | `make figures` on F11 and TF6 |
+| Margin check | no late surprise after extraction | bank passes (derived 95, 100 and 5 ps on F11 and on F12 against the table's 90, 35 and 20 ps); top fails: 14 endpoints fail at the finish and all 14 showed positive slack less the margin at placement or after the tree (derived 90, 65 and 40 ps against the table's 115, 55 and 35 ps), open | `make figures` on F11, F12 and TF6 |
+| Scan shift flush | every bit through every chain of the final netlists | bank passes (5 chains, 8,197 bits, F11); top passes (6 chains, 76,411 bits) | `make scan-flush` on F11 and TF6 |
+| Reset | no control output or valid bit unknown after reset | bank passes (F11); top passes (13,747 signals in 18 groups known from cycle 56) | `make reset-sim` on F11 and TF6 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S14, and S15 on the current bench); top not signed off (ST5: setup and signal slew in `signoff/pending`; it failed on two pending rows with nothing under them, since removed, and on the levels check, for want of a bank sign-off in that build) | `runs/signoff.rst` |
 
 The bank's figures come from run F11 (RTL of `2bf9833`, flow of `61ab7f6`,
-fourteenth pass), its sign-offs S14 and S15 and `make figures-bank` on it; the
-top's from runs T12 to TF5 (flow of `705e3e0`, fourteenth and fifteenth
-passes) through `make` on F11's views, its sign-off ST4 and `make figures-top`
-on it, and the trial TE16x (flow of `f18a709`). Figures of earlier runs and
-of the earlier RTL stand in the run records.
+fourteenth pass), its sign-offs S14 and S15 and `make figures-bank` on it, and
+from F12, its clean build in the sixteenth pass (flow of `09592fc`), where
+named; the top's from runs T13 to TF6 (sixteenth pass: T13 to TG28 through
+`make` with the flow of `09592fc`, TC24 to TF6 with that of `098d6b0`, on
+F12's views), its sign-off ST5, and `make figures-top`, `make flat-timing`,
+`make scan-flush-top` and `make reset-sim-top` on it. Figures of earlier runs
+and of the earlier RTL stand in the run records.
 
 ## Closed and open
 
@@ -110,41 +121,33 @@ both levels, and the coverage and mutant checks pass), the constraints of both
 modes, the bank's outline for a top of 1:1.6 with its check, the bank's grid
 within its 1.0% share, the layer RC table's generator and the stage margins'
 derivation, the flow guide (`doc/flow.rst`), the hand-off views of both levels
-through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `a379584`
-with an empty HOME, 985 s of steps, 16.5 minutes in all beside the top's ECO run;
-later commits change only the README, the run records and the text of one
-pending row).
+through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `df2e3a0`
+with an empty HOME, 1,131 s of steps beside the top's flow; later commits change
+the top's tree step, the run records, the pending rows and this README).
 
 Closed at the bank, on the current RTL: run F11 passed sign-off S14 with SIGNOFF
 PASS, and S15 passed again on the current bench; the project's scan flush, reset
 simulation and margin check pass on it.
 
-Open, at the top of the current RTL (run TF5, sign-off ST4; each item in
+Open, at the top of the current RTL (run TF6, sign-off ST5; each item in
 `signoff/pending` with its figure and cause):
 
-* Setup, -179.8 ps at SS. The worst paths are repeater chains into the north
-  row's banks that cross the south row two or three times; the ECO's timing
-  pass now unfolds them (`f18a709`, TE17: -52.9 ps), but its slew pass stopped
-  on `DRT-1231` (TE18), so that flow has no finish or sign-off yet. The slew
-  pass needs the timing pass's whole route on the ECO's guides, a change to
-  the shared ECO script that also reruns the bank's ECO. The port `verdict_ready` misses by up to
-  30.8 ps into the merge's buffer registers, which the tree clocks earlier than
-  the registers that the port's budget counts from; its cause in the tree is
-  not mended.
-* Hold, -0.5 ps at FF on the port `replay_ready`, after the slew pass's
-  reroutes, which repair no hold.
-* Slew, 163 pins over the limit: splits that the ECO aims over a bank land at
+* Setup, -27.9 ps at SS on 15 endpoints: column 4's insert-credit counter into
+  seven enables of its insert gate's copies and column 7's request-credit
+  counter into two of its request gate's, whose paths lose up to 210 ps from
+  placement to the finish for a cause not traced, and the port `verdict_ready`
+  into the merge's buffer registers, which the tree clocks earlier than the
+  registers that the port's budget counts from.
+* Slew, 38 pins over the limit: splits that the ECO aims over a bank land at
   its edge.
-* Four M6 spacing markers on the clock trunk after the ECO's whole route.
-* The margin check: 84 of the 85 endpoints that fail at the finish passed the
-  placement or tree margin; their clock moves by up to 373 ps after placement,
-  or their wires grow there, beyond any stage margin. TF5 derives 100, 65 and
-  40 ps; the table keeps 115, 55 and 35 ps from TR14x, since a new value reruns
-  the top from placement.
-* Flat timing on F11 and TF5: 2,939 (SS) and 4,097 (FF) boundary pair checks
-  over 15 ps, and hold -18.7 ps at FF on 1,903 endpoints from banks 0 to 3 into
-  the top, which the banks' FF timing views read as met (+5.0 ps); the cause of
-  the difference was not traced.
+* The margin check: all 14 endpoints that fail at the finish passed the
+  placement or tree margin. TF6 derives 90, 65 and 40 ps; the table keeps 115,
+  55 and 35 ps from TR14x, since a new value reruns the top from placement.
+* Flat timing on F12 and TF6: 2,243 (SS) and 1,958 (FF) boundary pair checks
+  over 15 ps, and hold -20.6 ps at FF on 1,753 endpoints from banks 0 to 3 into
+  the top, which the bank's FF timing view reads about 23.5 ps better; a known
+  cause (the clock ports' driving cell in the constraints that the bank's views
+  are written from) was not tried.
 
 Open, in the flow: the RC table's 95th percentile misses the 15% limit on every
 layer. Three attempts are recorded: the kit's set-up values, a fit to the medians
@@ -187,7 +190,8 @@ Known weaknesses:
   bank in runs E23 to E30, at the top in TE3x, TE10, TE11, TE12 and TE18. The
   top's timing pass therefore routes the whole block again on the ECO's guides,
   its clock trunk included (about 12 minutes in TE13); the bank and the top's
-  slew pass keep the route of the changed nets, which stopped TE18.
+  slew pass keep the route of the changed nets, which stopped TE18 and routed
+  TE22's three rounds without a stop.
 * The ECO's clock pass loads TT alone; its timing and slew passes judge setup at SS
   and hold at SS and FF.
 * The ECO's column balance times its changes on placement estimates of the
@@ -220,7 +224,7 @@ Known weaknesses:
   not read them, so a new margin also reruns synthesis, the floorplan and the
   grid (with the same results).
 * The top's margins in the table come from the trial route TR14x before any ECO;
-  TF5 derives 100, 65 and 40 ps against them (115, 55 and 35 ps), and the check
+  TF6 derives 90, 65 and 40 ps against them (115, 55 and 35 ps), and the check
   fails for causes that no margin covers (`signoff/pending`).
 * The top's placement repair can still buffer a net into a north-row bank as if
   over a bank; only the ECO's timing pass unfolds such chains, after routing,
@@ -239,6 +243,16 @@ Known weaknesses:
   registers without a reset, so the check relies on the bench's first ring_clk
   edge coming before its first clk edge; a flag of a seen ring reset in the node
   would not, but it changes the synthesized netlist of the laid-out bank.
+* The tree stage moves an early register beside the driver of the gate-tree net
+  that it hangs on, with no limit on the move: in TC24 the core reset register
+  moved 84.6 um, and its data paths moved with it. Its clock then arrives
+  41.3 ps before the earliest column's gates, outside the 30 ps window in which
+  the net was chosen. The ECO's clock pass does not split a slow net that
+  drives the next level of the tree, so a register left on a long stub of such
+  a net is caught only by sign-off (as on TE19, where it read 153.5 ps at TT).
+* The clean build's placement T13 read +106.6 ps where T12 read +109.6 ps with
+  the same scripts, and its tree TC23 +16.1 ps where TC22 read +6.4 ps; why was
+  not traced.
 
 ## Tools
 
