@@ -568,3 +568,33 @@ levels check found no sign-off run of the bank on this machine's ``build/``,
 which a clean build lacks until the bank's own sign-off runs (``make signoff``
 runs it first). For the same reason the power, 11.19 mW, counts the top's own
 cells alone: a bank counts with its own run's power, and there was none.
+
+S16, bank, run F12
+~~~~~~~~~~~~~~~~~~
+
+S16 ran ``signoff run signoff/arc_bank.toml -j 10 --record`` on F12, the bank's
+clean build of the sixteenth pass, 20 minutes beside other runs: SIGNOFF PASS,
+29 checks passed, with the figures of S15 (setup +16.3 ps, hold +5.0 ps,
+62.251 mW, 348,780 um of wire) and the same two mutant survivors, 90 and 96.
+
+After S16, ``signoff run signoff/arc_top.toml --only slack,routing,electrical``
+with the pending rows as they now stand (run beside S16) read slack and
+electrical open and routing passed, and ``--only power,ir,levels --record``
+on TF6 gave the results below; the top's rows of ``runs/signoff.csv`` are ST5's
+with that run's power.
+
+::
+
+    PASS  power        4 of 4 items passed, 243 s
+            note: each arc_bank counts with the 62.25 mW of its own run
+    PASS  ir           2 of 2 items passed, 798 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=509.2
+
+So with the bank's S16 in the same ``build/``, the top's levels check passes,
+and its power is 509.2 mW (ST4: 509.2 mW), with static drop within its limit.
+The top's figures in ``runs/signoff.csv`` are setup -27.9 ps and hold +0.8 ps,
+509.2 mW, 911,582 um of wire and 8,433.8 um2 of the top's own cells on a die
+of 199,705 um2. No whole sign-off run of the top has run with the current
+pending rows and the bank's run beside it; its checks, taken from ST5 and these
+two runs, leave setup and signal slew open and nothing else failing.

@@ -51,7 +51,10 @@ review or a failing test, and each one is recorded in `runs/`.
   bench, mutants and faults checks pass. ST5 itself ended SIGNOFF FAIL on the
   project's records: two pending rows of ST4's misses had nothing under them
   (since removed), and this build had no sign-off run of the bank for the
-  levels check, which `make signoff` runs first.
+  levels check, which `make signoff` runs first. With the bank's S16 (F12,
+  SIGNOFF PASS) beside it, the top's levels, power (509.2 mW) and drop checks
+  pass, and its slack and electrical checks read open and routing passed with
+  the current rows; no whole run has been made in that state.
 * A clean build of `09592fc` failed sign-off's clock slew at TT on the core
   reset register's clock pin (158 ps against 60). The tree hung that register
   on an upper net of its column's gate tree 84.6 um from the net's driver
@@ -121,9 +124,9 @@ both levels, and the coverage and mutant checks pass), the constraints of both
 modes, the bank's outline for a top of 1:1.6 with its check, the bank's grid
 within its 1.0% share, the layer RC table's generator and the stage margins'
 derivation, the flow guide (`doc/flow.rst`), the hand-off views of both levels
-through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `df2e3a0`
-with an empty HOME, 1,131 s of steps beside the top's flow; later commits change
-the top's tree step, the run records, the pending rows and this README).
+through `make handoff`, and CI (8 of 8 steps pass on a clean clone at `ecc4cdc`
+with an empty HOME, 1,041 s of steps, 17.4 minutes in all beside other runs;
+later commits change only the run records, `runs/signoff.csv` and this README).
 
 Closed at the bank, on the current RTL: run F11 passed sign-off S14 with SIGNOFF
 PASS, and S15 passed again on the current bench; the project's scan flush, reset
