@@ -40,7 +40,7 @@ review or a failing test, and each one is recorded in `runs/`.
   reset simulation and margin check pass on F11.
 * The bank's build from an empty `build/` in the sixteenth pass (B19 to F12,
   flow of `09592fc`) repeats F11's timing (+16.3 ps setup at SS, +5.0 ps hold
-  at FF).
+  at FF), and passed sign-off S16 with SIGNOFF PASS and S15's figures.
 * The top's current run is TF6 (flow of `098d6b0` through `make` on F12's views,
   sixteenth pass). Its sign-off ST5 (`runs/signoff.rst`) finds setup
   -27.9 ps at SS on 15 endpoints (column 4's insert-credit counter into its
@@ -104,7 +104,7 @@ rows, and the top's logic in the band south of the banks.
 | Margin check | no late surprise after extraction | bank passes (derived 95, 100 and 5 ps on F11 and on F12 against the table's 90, 35 and 20 ps); top fails: 14 endpoints fail at the finish and all 14 showed positive slack less the margin at placement or after the tree (derived 90, 65 and 40 ps against the table's 115, 55 and 35 ps), open | `make figures` on F11, F12 and TF6 |
 | Scan shift flush | every bit through every chain of the final netlists | bank passes (5 chains, 8,197 bits, F11); top passes (6 chains, 76,411 bits) | `make scan-flush` on F11 and TF6 |
 | Reset | no control output or valid bit unknown after reset | bank passes (F11); top passes (13,747 signals in 18 groups known from cycle 56) | `make reset-sim` on F11 and TF6 |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S14, and S15 on the current bench); top not signed off (ST5: setup and signal slew in `signoff/pending`; it failed on two pending rows with nothing under them, since removed, and on the levels check, for want of a bank sign-off in that build) | `runs/signoff.rst` |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (S14, S15 on the current bench, and S16 on its clean build F12); top not signed off (ST5: setup and signal slew in `signoff/pending`; it failed on two pending rows with nothing under them, since removed, and on the levels check, for want of a bank sign-off in that build) | `runs/signoff.rst` |
 
 The bank's figures come from run F11 (RTL of `2bf9833`, flow of `61ab7f6`,
 fourteenth pass), its sign-offs S14 and S15 and `make figures-bank` on it, and
