@@ -558,7 +558,8 @@ F12's views), 42 minutes beside other runs, after ``make bump-plan-check``
     SIGNOFF FAIL arc_top (not signed off): 26 passed; failed: routing, slack, levels; open: electrical; not applicable: frozen, antenna, rebuilt, record
 
 The clocks check passed, so the clock slew at TT that a clean build of
-``09592fc`` failed (157.99 ps on the core reset register's clock pin) is met
+``09592fc`` failed in a run outside these records (157.99 ps on the core
+reset register's clock pin) is met
 on TF6, as are hold (+0.8 ps at FF) and routing. Setup misses by 27.9 ps at SS
 on 15 endpoints and 38 pins are over the slew limit, both on their pending rows
 (with the figures of this run since). Three failures were of the project's

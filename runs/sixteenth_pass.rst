@@ -2,9 +2,10 @@ Sixteenth pass: the ring node's round trip in the bench, and the core reset regi
 --------------------------------------------------------------------------------------------------
 
 This pass ran on a new machine with an empty ``build/``. Two faults were
-reported on a clean build of ``09592fc``: sign-off's clock slew check failed at
-the top, and a one-line change of the ring node passed every test. All runs of
-this pass use the RTL of ``2bf9833`` and eight threads through ``make``.
+found outside this pass's runs: a sign-off of a clean build of ``09592fc``
+failed the clock slew check at the top, and a one-line change of the ring node
+passed every test. All runs of this pass use the RTL of ``2bf9833`` and eight
+threads through ``make``.
 
 The ring node's addresses past its last counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,7 +50,7 @@ The core reset register's clock pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The failing pin is the clock pin of the top's core reset register,
-``core_rst_n$_DFF_P_`` (157.99 ps at TT against 60 ps in the reported
+``core_rst_n$_DFF_P_`` (157.99 ps at TT against 60 ps in that
 sign-off). The tree stage hangs that register on a net of its column's
 clock-gate tree whose arrival is near the earliest column's gates
 (``hang_early_registers``). In TC23 it chose

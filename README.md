@@ -56,7 +56,8 @@ review or a failing test, and each one is recorded in `runs/`.
   pass, and its slack and electrical checks read open and routing passed with
   the current rows; no whole run has been made in that state.
 * A clean build of `09592fc` failed sign-off's clock slew at TT on the core
-  reset register's clock pin (158 ps against 60). The tree hung that register
+  reset register's clock pin (157.99 ps against 60, in a sign-off run outside
+  this pass's records). The tree hung that register
   on an upper net of its column's gate tree 84.6 um from the net's driver
   (TC23; 153.5 ps at TT on its route's extraction); the tree stage now moves
   it beside that driver (`098d6b0`; 37.5 ps after TF6's timing pass).
