@@ -927,13 +927,12 @@ The check passes at the bank, which has no endpoint that fails after extraction,
 B9 (worst +45.7 ps), F5 (+3.2 ps), F10 (+14.0 ps) and F11 (+16.3 ps); F11's
 databases derive 95, 100 and 5 ps, where the tree's figure grows with the ECO's
 splits and hold cells after the tree, and the table above stands since the check
-passes with it. It fails at the top. On its first finished run TF5 (the final
-routed database of the current RTL) 85 endpoints fail setup, and 84 of them show
-positive slack less the margins above at placement or after the tree: the clock
-arrival of the 1,432 endpoints under 100 ps moves by up to 373 ps after placement,
-and the wires of the bank input nets whose repeater chains cross the south row of
-banks more than once grow after placement. TF5 derives 100, 65 and 40 ps. The
-top's rows keep the values above, since a new value reruns the top from
+passes with it. It fails at the top. On its final routed run TF6, 14 endpoints
+fail setup, and all 14 show positive slack less the margins above at placement or
+after the tree: the enables of two columns' clock-gate copies behind their credit
+counters, whose paths lose up to 210 ps after placement, and merge buffer registers
+behind ``verdict_ready``, which the tree clocks early. TF6 derives 90, 65 and 40 ps.
+The top's rows keep the values above, since a new value reruns the top from
 placement; the check's failure and its causes stand in the open sign-off items.
 The derivation is repeated after every full run that changes the layer table, the
 tree or the repairs (*Flow guide*, section "Stage margins").
